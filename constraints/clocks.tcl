@@ -1,0 +1,35 @@
+# =============================================================================
+# clocks.tcl : clocks, drivers and loads shared by every mode
+# =============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_ring -period 10000        [get_ports clk_ring]
+
+set_clock_uncertainty -setup 30 [get_clocks {clk_core clk_ring}]
+set_clock_uncertainty -hold  8  [get_clocks {clk_core clk_ring}]
+
+# -----------------------------------------------------------------------------
+# Drivers and loads
+# -----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# -----------------------------------------------------------------------------
+# Derates
+# -----------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM views are typical only, so they carry 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_*]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_*]

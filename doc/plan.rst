@@ -1,0 +1,165 @@
+.. =============================================================================
+.. plan.rst : specification, floorplan and clocking of the block
+.. =============================================================================
+
+=====================================
+gpm_preselector specification
+=====================================
+
+1 Design
+========
+
+``gpm_preselector`` chooses, for each coding unit (CU) of a VVC encoder, the
+four geometric partitioning (GPM) modes worth a full rate-distortion test,
+and gives each a blended SATD cost against a pair of inter candidates in both
+orders. The encoder SoC has four pipes with one instance in each. The block
+is flat, in the ASAP7 kit, clocked at 1.06 GHz (943 ps), with 24 SRAM
+macros, memory BIST and scan, on an L-shaped outline.
+
+Source CTUs arrive as 4x4 blocks. Each block gives four gradient points,
+whose angle is one of GPM's 20 angles. For each requested CU the points vote
+into 64 bins, one for each GPM mode, the best four bins are ranked, and each
+ranked mode is refined by weight mask, blend, residual and 8x8 Hadamard SATD.
+The ports, formats and arithmetic are given in the gpm_preselector interface
+specification, which this document does not repeat.
+
+2 Units and pipeline
+====================
+
+The block contains the units in the following table. Each is one module in
+its own file.
+
+==============  ==========================================================
+Unit            Function
+==============  ==========================================================
+``ingest``      Source port, source memory write, 2x2 gradients, slope
+                test, gradient memory write, CTU slot filling
+``scheduler``   CU request port, legality, CTU slot ownership, sequencing
+                of vote, pair load, refine and result for each CU
+``vote``        Point-to-mode rule, 64 bins of 20 bits, four votes a cycle
+``rank``        Best four bins within 12 cycles of the last vote
+``pair_load``   Prediction port, tag check, prediction memory write
+``refine``      Weights, blend, residual, 4x4 Hadamard per quadrant,
+                cross-quadrant butterfly, absolute sum, eight costs
+``result``      Eight result beats per CU on the south port
+``mem_array``   The 24 memory wrappers and their functional muxes
+``mbist_ctrl``  March C- on all 24 memories in parallel
+``core_regs``   Core registers and the core side of the ring handshake
+``ring_node``   Register ring node on ``clk_ring``
+==============  ==========================================================
+
+The 8x8 transform is formed from 4x4 transforms, because the Hadamard matrix
+of order 8 is ``[[H4, H4], [H4, -H4]]``. The 4x4 transform of each quadrant is
+added with signs into four groups of 16 coefficient accumulators, so one
+quadrant a cycle gives one 8x8 block every four cycles. The ``LANES``
+parameter sets the sample lanes of the refine: at 16 one quadrant of one
+order is processed a cycle, at 32 both orders of a quadrant from the same
+reads, and at 8 a quadrant takes two cycles.
+
+2.1 Cycle budget
+----------------
+
+The per-CU budget at 16 lanes follows from the memory organisation. A pair
+load is two candidates of ``w*h/16`` beats, the refine is 4 modes by 2 orders
+by ``w*h/16`` quadrant cycles, and the vote takes ``w*h/8`` cycles at two
+points a cycle. The prediction memories are single-port and the refine reads
+both candidates every cycle, so a pair load and a refine never overlap. A
+CU's occupancy is therefore its pair load plus its refine, as the following
+table gives.
+
+=====  =========  ======  =========  ===========
+CU     Pair load  Refine  Occupancy  Vote + rank
+=====  =========  ======  =========  ===========
+64x64  512        2,048   2,560      524
+32x32  128        512     640        140
+16x16  32         128     160        44
+8x8    8          32      40         20
+=====  =========  ======  =========  ===========
+
+Three depths of a CTU (one 64x64, four 32x32 and sixteen 16x16 CUs) occupy
+7,680 cycles of the 8,192 available, so 512 cycles remain for up to 21 CU
+handovers. A 64x64 CU has no slack at all. The handover therefore leaves no
+idle prediction memory cycle: ``pred_ready`` opens so that the first write
+reaches the memory in the cycle after the last refine read, and the first
+refine read follows the last write directly. Vote and rank of a CU run during
+the previous CU's refine and the CU's own pair load, so the refine waits only
+for the rank.
+
+At 3840x2160 and 60 frames per second a pipe receives 2,040 CTUs per frame,
+or 122,400 CTUs a second, which at 1.06 GHz is 8,660 cycles per CTU. The
+budget of 8,192 cycles leaves 5% for the frame's own gaps.
+
+3 Memories
+==========
+
+All memories are the kit's fakeram7 macros, used where they lie, as the
+following table gives.
+
+===========  ======================  =====================================
+Memory       Macros                  Organisation
+===========  ======================  =====================================
+Source       10 x fakeram7_256x32    2 CTU slots of 5 macros, one 4x4 block
+                                     a 160-bit word
+Prediction   10 x fakeram7_256x32    2 candidates of 5 macros, up to 64x64
+Gradient     4 x fakeram7_128x64     2 CTU slots of 2 macros, one block's
+                                     four points a 64-bit word
+===========  ======================  =====================================
+
+Every macro sits in a wrapper. The BIST input mux is ahead of the input
+register next to the macro, so the register-to-macro path carries no mux.
+Read data goes straight to a capture register, the first functional flop,
+and the BIST comparator reads that register's output. A read request at the
+wrapper input in cycle ``t`` gives data in cycle ``t + 3``.
+
+4 Clocks, resets and modes
+==========================
+
+The clocks are given in the following table. They are asynchronous to each
+other.
+
+============  ===================================  ==============  ===========================
+Clock         Period                               Uncertainty     Domain
+============  ===================================  ==============  ===========================
+``clk_core``  943 ps (func, mbist), 10 ns (shift)  30 ps / 8 ps    Everything but the ring node
+``clk_ring``  10 ns                                30 ps / 8 ps    Ring node
+============  ===================================  ==============  ===========================
+
+Each reset is asserted asynchronously and released through a two-flop
+synchroniser in its own domain. Functional flops use the synchronised reset
+as a synchronous reset, because the kit's scan flop has no asynchronous
+reset. Only the synchroniser flops keep an asynchronous reset, and they stay
+off the scan chains. In ``test_mode`` the reset ports replace the
+synchronised resets.
+
+All core registers seen from the ring are reached through one four-phase
+level handshake. Its crossings are the request (synchroniser), the command
+held under it, the acknowledge (synchroniser), the response held under it
+and the core-active level (synchroniser). Each has a maximum delay of one
+``clk_core`` period.
+
+The modes are set by port case analysis and one register, as the following
+table gives.
+
+=========  =============  ===========  ============  ======================================
+Mode       ``test_mode``  ``scan_en``  ``clk_core``  Notes
+=========  =============  ===========  ============  ======================================
+func       0              0            943 ps        Functional and BIST paths, no exception
+                                                     on a macro path
+shift      1              1            10 ns         Both clocks at 100 MHz from the tester
+mbist      0              0            943 ps        BIST select held at 1
+=========  =============  ===========  ============  ======================================
+
+Coarse clock gates sit in a wrapper around ``ICGx1_ASAP7_75t_R``, one for
+each idle register group of a unit, with the test enable on ``scan_en``.
+
+5 Test
+======
+
+Scan uses 16 chains of at most 800 flops each, 15 on ``clk_core`` and one on
+``clk_ring``. Flops are swapped for ``SDFHx1_ASAP7_75t_R`` after synthesis
+and stitched by location after global placement. That cell has only an
+inverted output, so each chain segment inverts.
+
+MBIST is started by a ring write and runs March C- (ten operations an
+address) on all 24 memories in parallel. The 128-word memories take part
+only on addresses below 128, so their elements keep March order.
