@@ -252,8 +252,10 @@ discarded, after a core reset and otherwise.
 A write of 1 to ``CONTROL.start`` makes a start pending. While it is pending
 the block finishes the accepted work:
 
-* Source beats are still accepted until the CTU being received is complete.
-  After that ``src_ready`` stays low.
+* Source beats are still accepted until the CTU being received is complete,
+  and also until the CTU that accepted requests wait for has begun and is
+  complete. After that ``src_ready`` stays low. While only such a waiting
+  CTU is let in, ``src_ready`` may be high in single cycles.
 * CU requests are accepted while they belong to a CTU that has begun to
   arrive. ``cu_ready`` falls once the request CTU would be one that has not
   begun.

@@ -1,0 +1,59 @@
+// =============================================================================
+// fakeram7_256x32.sv : simulation model of the fakeram7_256x32 macro
+// =============================================================================
+
+module fakeram7_256x32 (
+  output logic [31:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [31:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  localparam int FAULT_ADDRESS = 5;
+  localparam int FAULT_BIT     = 0;
+
+  logic [31:0] memory [256];
+  logic        fault;
+  logic [31:0] stuck_mask;
+
+  // Fault injection
+  // With +ram_fault=TOKEN, the instance whose path contains TOKEN gets one
+  // stuck-at-0 cell. A substring match also finds flattened, escaped names.
+  initial begin
+    string token;
+    string path;
+    fault = 1'b0;
+    path  = $sformatf("%m");
+    if ($value$plusargs("ram_fault=%s", token)) begin
+      for (int i = 0; i + token.len() <= path.len(); i++) begin
+        if (path.substr(i, i + token.len() - 1) == token) begin
+          fault = 1'b1;
+        end
+      end
+    end
+    if (fault) begin
+      $display("%m: stuck-at-0 at address %0d bit %0d", FAULT_ADDRESS, FAULT_BIT);
+    end
+  end
+
+  // Synchronous write and read
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= memory[addr_in] & ~stuck_mask;
+    end
+  end
+
+  // Stuck cell
+  always_comb begin
+    stuck_mask = '0;
+    if (fault && int'(addr_in) == FAULT_ADDRESS) begin
+      stuck_mask[FAULT_BIT] = 1'b1;
+    end
+  end
+
+endmodule
