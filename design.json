@@ -80,7 +80,7 @@
       "+test=reset_ring",
       "+test=bist_pass",
       "+test=bist_busy",
-      "+test=bist_fault +ram_fault=u_pred1_m2"
+      "+test=bist_fault +ram_fault=u_pred1_m2,u_grad0_m1"
     ]
   },
   "spec": "doc/interface.rst",

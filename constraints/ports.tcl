@@ -61,6 +61,8 @@ set_output_delay {*}$ring_edge -min 0 $ring_outputs
 
 # Each reset is asserted asynchronously and released through its own
 # synchroniser, so its port keeps only a one-period bound.
+set_input_delay {*}$core_edge 0 [get_ports rst_core_n]
+set_input_delay {*}$ring_edge 0 [get_ports rst_ring_n]
 set reset_ports [get_ports {rst_core_n rst_ring_n}]
 set_max_delay 943 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
@@ -69,10 +71,13 @@ set_false_path -hold -from $reset_ports
 # Crossings between clk_core and clk_ring
 # -----------------------------------------------------------------------------
 
-# Every path between the two clocks is a crossing of the ring handshake: the
-# request, the command held under it, the acknowledge, the response held under
-# it and the core-active level. Each is bounded to one clk_core period.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
-set_max_delay 943 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
-set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+# Every register-to-register path between the two clocks is a crossing of the
+# ring handshake: the request, the command held under it, the acknowledge, the
+# response held under it and the core-active level. Each is bounded to one
+# clk_core period.
+set ring_registers [all_registers -clock clk_ring]
+set core_registers [all_registers -clock clk_core]
+set_max_delay 943 -ignore_clock_latency -from $ring_registers -to $core_registers
+set_max_delay 943 -ignore_clock_latency -from $core_registers -to $ring_registers
+set_false_path -hold -from $ring_registers -to $core_registers
+set_false_path -hold -from $core_registers -to $ring_registers

@@ -37,3 +37,13 @@ model = ["sim/fakeram7_256x32.sv"]
 [[macro]]
 name  = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
+
+# -----------------------------------------------------------------------------
+# Test insertion
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and stitched after synthesis; the RTL ties the chain outputs low"

@@ -19,17 +19,27 @@ module fakeram7_256x32 (
   logic [31:0] stuck_mask;
 
   // Fault injection
-  // With +ram_fault=TOKEN, the instance whose path contains TOKEN gets one
-  // stuck-at-0 cell. A substring match also finds flattened, escaped names.
+  // With +ram_fault=TOKEN[,TOKEN...], every instance whose path contains one
+  // of the tokens gets one stuck-at-0 cell. A substring match also finds
+  // flattened, escaped names.
   initial begin
+    string list;
     string token;
     string path;
+    int    stop;
     fault = 1'b0;
     path  = $sformatf("%m");
-    if ($value$plusargs("ram_fault=%s", token)) begin
-      for (int i = 0; i + token.len() <= path.len(); i++) begin
-        if (path.substr(i, i + token.len() - 1) == token) begin
-          fault = 1'b1;
+    if ($value$plusargs("ram_fault=%s", list)) begin
+      for (int start = 0; start < list.len(); start = stop + 1) begin
+        stop = start;
+        while (stop < list.len() && list[stop] != ",") begin
+          stop++;
+        end
+        token = list.substr(start, stop - 1);
+        for (int i = 0; token.len() > 0 && i + token.len() <= path.len(); i++) begin
+          if (path.substr(i, i + token.len() - 1) == token) begin
+            fault = 1'b1;
+          end
         end
       end
     end

@@ -61,10 +61,15 @@ module gpm_tb;
     end
   endtask
 
-  // Odd phase so that ring edges drift across the core edges
+  // Odd phase so that ring edges drift across the core edges. While
+  // ring_hold is set the clock stays low, which stretches one ring cycle.
+  bit ring_hold;
+
   task automatic ring_clock();
     #3.217;
     forever begin
+      if (ring_hold)
+        wait (!ring_hold);
       clk_ring = 1'b1;
       #1.0;
       ring_strobe = 1'b0;
@@ -809,9 +814,10 @@ module gpm_tb;
   endtask
 
   // The set's first CTU again with the framing of its pairs broken: the
-  // first candidate of the first CU ends two beats early, and the last CU has
-  // a wrong candidate bit and one beat too many. Costs built on stale blocks
-  // are not compared.
+  // candidates of the first CU end one and two beats early, and the last CU
+  // has a wrong candidate bit and one beat too many. The second CU's pair
+  // follows the short one without a gap and is compared in full. Costs
+  // built on stale blocks are not compared.
   task automatic push_tag_faults();
     int          last_cu;
     int          first;
@@ -833,7 +839,9 @@ module gpm_tb;
         beat = set_pred[first + number];
         if (index == 0 && number == blocks - 2)
           beat[161] = 1'b1;
-        if (index == 0 && number == blocks - 1)
+        if (index == 0 && number == 2 * blocks - 3)
+          beat[161] = 1'b1;
+        if (index == 0 && (number == blocks - 1 || number >= 2 * blocks - 2))
           continue;
         if (index == last_cu && number == 1)
           beat[160] = ~beat[160];
@@ -1137,7 +1145,49 @@ module gpm_tb;
     reg_expect(REG_FAILMAP, 32'h0, "MBIST_FAILMAP after a core reset in mid-session");
     push_ctus(0, 1);
     wait_streams(60000);
+
+    bist_start_held(9000);
     check_error_register("ERROR at the end");
+  endtask
+
+  // Start write whose handshake is held open: the ring clock stops once the
+  // start is seen to act (src_ready falls on the idle block), so that the
+  // request stays high in the core for longer than two March C- runs. The
+  // write must still give exactly one session, after which a CTU offered
+  // meanwhile is taken and answered and the status holds done and pass.
+  bit held_write_busy;
+
+  task automatic bist_start_held(input int hold_cycles);
+    logic [31:0] status;
+
+    if (!src_ready)
+      fail("src_ready low on an idle block before a start write");
+    held_write_busy = 1;
+    fork
+      begin
+        bist_start();
+        held_write_busy = 0;
+      end
+    join_none
+    while (src_ready && held_write_busy)
+      core_wait(1);
+    if (src_ready) begin
+      fail("src_ready stayed high through a start write on an idle block");
+      return;
+    end
+
+    ring_hold = 1;
+    push_ctus(0, 1);
+    core_wait(hold_cycles);
+    ring_hold = 0;
+    wait (!held_write_busy);
+    wait_streams(60000);
+
+    // More than 8,000 cycles after the start write
+    reg_read(REG_MBIST_STATUS, status);
+    $display("%t  MBIST_STATUS %08h after a start write held for %0d cycles", $realtime, status, hold_cycles);
+    bist_check_pass(status);
+    bist_expect_quiet(status, 3000, "MBIST_STATUS after a start write held over a stopped ring clock");
   endtask
 
   // Start while both slots hold work
@@ -1206,25 +1256,44 @@ module gpm_tb;
     return -1;
   endfunction
 
+  // +ram_fault names one or more memories, separated by commas. Every cell
+  // fault sits at the same address and bit, so all of them fail in the same
+  // compare cycle and the lowest index is the first failing memory.
   task automatic test_bist_fault();
     logic [31:0] status;
     logic [31:0] failmap;
+    logic [31:0] expected_map;
     int          index;
+    int          first_index;
+    int          start;
+    int          stop;
 
-    index = memory_index(fault_name);
-    if (index < 0) begin
-      fail($sformatf("+ram_fault=%s names no BIST memory", fault_name));
-      finish();
+    expected_map = '0;
+    first_index  = 24;
+    start        = 0;
+    while (start <= fault_name.len()) begin
+      stop = start;
+      while (stop < fault_name.len() && fault_name[stop] != ",")
+        stop++;
+      index = memory_index(fault_name.substr(start, stop - 1));
+      if (index < 0 || expected_map[index]) begin
+        fail($sformatf("+ram_fault=%s does not name distinct BIST memories", fault_name));
+        finish();
+      end
+      expected_map[index] = 1'b1;
+      if (index < first_index)
+        first_index = index;
+      start = stop + 1;
     end
     reset_all();
     bist_start();
     bist_wait(status, 20000);
-    if (status[4:0] != 5'b10100 || status[12:8] != index)
-      fail($sformatf("MBIST_STATUS %08h with a fault in memory %0d, expected done, fail and %0d", status,
-                     index, index));
+    if (status[4:0] != 5'b10100 || status[12:8] != first_index)
+      fail($sformatf("MBIST_STATUS %08h with faults in memories %06h, expected done, fail and %0d", status,
+                     expected_map, first_index));
     reg_read(REG_FAILMAP, failmap);
-    if (failmap !== 32'(1) << index)
-      fail($sformatf("MBIST_FAILMAP %08h with a fault in memory %0d", failmap, index));
+    if (failmap !== expected_map)
+      fail($sformatf("MBIST_FAILMAP %08h with faults in memories %06h", failmap, expected_map));
   endtask
 
   // ===========================================================================
@@ -1329,6 +1398,7 @@ module gpm_tb;
     core_reset_epoch = 0;
     res_reset_epoch  = 0;
     monitor_core_reset = 0;
+    ring_hold = 0;
     core_edges_since_release = 1000;
     expected_error = 3'b000;
     set_pauses(0, 0);

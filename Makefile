@@ -1,0 +1,81 @@
+# =============================================================================
+# Makefile : build, test and sign-off entry points
+# =============================================================================
+
+SHELL    := /bin/bash
+PYTHON   ?= python3
+BUILD    := build
+DESIGN   := signoff/gpm_preselector.toml
+export TMPDIR := /tmp
+
+.PHONY: all model cases-check unit bench ci signoff-ci early signoff
+
+all: ci
+
+# -----------------------------------------------------------------------------
+# Reference model and vectors
+# -----------------------------------------------------------------------------
+
+# The self-test exits with 3 when its only misses are the known limits of the
+# two-sample gradient grid, which stand in signoff/pending.
+model:
+	@mkdir -p $(BUILD)/model
+	@$(PYTHON) model/gpm_model.py --selftest > $(BUILD)/model/selftest.log; status=$$?; \
+	  tail -4 $(BUILD)/model/selftest.log; \
+	  if [ $$status -eq 3 ] && grep -q '^model_known_limits ' signoff/pending; then exit 0; fi; exit $$status
+
+cases-check:
+	$(PYTHON) tests/gen_cases.py --check
+
+# -----------------------------------------------------------------------------
+# Unit testbenches
+# -----------------------------------------------------------------------------
+
+RTL       := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_RAMS  := sim/fakeram7_256x32.sv sim/fakeram7_128x64.sv
+VERILATE  := verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+             --threads 1 --build-jobs 4 --x-assign unique --x-initial unique
+
+UNIT_RUNS := ingest_tb:+seed=1 ingest_tb:+seed=2 result_tb:+seed=1 scheduler_tb:+seed=1 \
+             vote_tb: rank_tb: refine_tb: mbist_tb: mbist_tb:+ram_fault=u_pred1_m2+expect_fail=17 \
+             ring_tb: clock_gate_tb:
+UNIT_TBS  := $(sort $(foreach run,$(UNIT_RUNS),$(firstword $(subst :, ,$(run)))))
+
+define unit_build
+$(BUILD)/unit/$(1)/V$(1): tb/$(1).sv $(RTL) $(SIM_RAMS)
+	@mkdir -p $$(@D)
+	@$(VERILATE) --top-module $(1) -Mdir $$(@D) $(RTL) $(SIM_RAMS) $(SIM_CELLS) $$< > $$(@D)/build.log 2>&1 \
+	  || { grep -E '%Error' $$(@D)/build.log | head -20; exit 1; }
+endef
+$(foreach tb,$(UNIT_TBS),$(eval $(call unit_build,$(tb))))
+
+unit: $(foreach tb,$(UNIT_TBS),$(BUILD)/unit/$(tb)/V$(tb))
+	@failed=0; for run in $(UNIT_RUNS); do \
+	  tb=$${run%%:*}; args=$$(echo "$${run#*:}" | tr '+' ' ' | sed 's/ / +/g'); \
+	  log=$(BUILD)/unit/$$tb/run$$(echo "$$args" | tr ' +=/' '____').log; \
+	  $(BUILD)/unit/$$tb/V$$tb $$args > $$log 2>&1; \
+	  if grep -q 'FAIL' $$log || ! grep -q 'PASS' $$log; then echo "FAIL $$tb $$args"; failed=1; \
+	  else echo "PASS $$tb $$args"; fi; \
+	done; exit $$failed
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+signoff-ci:
+	signoff run $(DESIGN) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j 8
+
+early: place
+	signoff run $(DESIGN) --early $(BUILD)/flow/3_3_place.odb --out $(BUILD)/signoff/early -j 8
+
+signoff:
+	signoff run $(DESIGN) -j 8
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+ci: model cases-check unit signoff-ci flow-ci early
+
+include flow/flow.mk
