@@ -147,7 +147,7 @@ package gpm_pkg;
   // Mode of a split line
   // ---------------------------------------------------------------------------
 
-  // Indexed by {angle, distance}; pairs that are not GPM modes read 0
+  // Indexed by {angle, distance}, with 0 for pairs that are not GPM modes
   typedef mode_t line_table_t [128];
 
   function automatic line_table_t build_line_table();

@@ -94,7 +94,8 @@ module rank (
     end
   end
 
-  // Bins are read up to step 7; the head update after the last round is unused
+  // Bins are read up to step 7, because the head update after the last round
+  // is not used
   assign hold = active && (step < 4'd8);
 
   // ---------------------------------------------------------------------------
@@ -163,7 +164,9 @@ module rank (
     for (int s = 0; s < 4; s++) begin
       winner = winner | ({6{winner_lead[s]}} & {2'(s), leader_index[s]});
     end
-    winner_group = 16'd1 << winner[5:2];
+    for (int g = 0; g < 16; g++) begin
+      winner_group[g] = winner_lead[g / 4] && (leader_index[g / 4][3:2] == 2'(g % 4));
+    end
   end
 
   logic [17:0] found;

@@ -32,7 +32,7 @@ module refine #(
   output logic [255:0] cost
 );
 
-  localparam int ORDERS = LANES / 16;
+  localparam int ORDERS = (LANES == 32) ? 2 : 1;
 
   if (LANES != 16 && LANES != 32) begin : g_lanes_check
     $error("refine: LANES = %0d is not supported, use 16 or 32", LANES);

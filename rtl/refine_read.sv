@@ -186,6 +186,6 @@ module refine_read #(
   // Checks
   // ---------------------------------------------------------------------------
 
-  start_when_idle : assert property (@(posedge clk) disable iff (!rst_n) start |-> !reading);
+  start_when_idle : assert property (@(posedge clk) disable iff (!rst_n) !(start && reading));
 
 endmodule

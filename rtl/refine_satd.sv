@@ -12,7 +12,7 @@ module refine_satd #(
   input  logic                                  load_order,
   input  logic                                  load_first,
   input  logic                                  load_final,
-  input  logic [LANES/16-1:0][3:0][15:0][16:0]  block,
+  input  logic [((LANES == 32) ? 2 : 1)-1:0][3:0][15:0][16:0] block,
   output logic                                  sum_valid,
   output logic [18:0]                           sum,
   output logic [2:0]                            sum_index,
@@ -23,7 +23,7 @@ module refine_satd #(
   // A block set is read out over four phases of LANES coefficients, and one
   // order's 64 coefficients take BLOCK_PHASES of them. The sum of |C| over an
   // 8x8 block is at most 64 * 8 * 1023 = 523,776, so 19 bits hold every node.
-  localparam int ORDERS       = LANES / 16;
+  localparam int ORDERS       = (LANES == 32) ? 2 : 1;
   localparam int BLOCK_PHASES = 64 / LANES;
   localparam int LEVELS       = $clog2(LANES);
   localparam int STAGES       = (LEVELS + 1) / 2;

@@ -7,8 +7,8 @@ module vote_line
 (
   input  logic              clk,
   input  logic [3:0]        orientation,   // angle % 16
-  input  logic signed [5:0] x,       // xp + 1 - W/2
-  input  logic signed [5:0] y,       // yp + 1 - H/2
+  input  logic signed [5:0] x,             // xp + 1 - W/2
+  input  logic signed [5:0] y,             // yp + 1 - H/2
   input  logic [1:0]        wlog,
   input  logic [1:0]        hlog,
   output logic [7:0]        mode_upper,    // one-hot of mode[5:3]
@@ -51,7 +51,7 @@ module vote_line
   logic signed [5:0] s1_x;
   logic signed [5:0] s1_y;
 
-  // Normal components are 0, 2, 4 or 8 in magnitude; shift 0 stands for zero
+  // Normal components are 0, 2, 4 or 8 in magnitude, and shift 0 stands for 0
   function automatic logic [1:0] component_shift(input normal_t component);
     case (component)
       5'sd2,  -5'sd2: return 2'd1;
@@ -119,8 +119,8 @@ module vote_line
   // Nearest line
   // ---------------------------------------------------------------------------
 
-  // Thresholds sit halfway between lines; a point exactly halfway keeps the
-  // line nearer the centre, which is the lower mode index. The mode of each
+  // Thresholds sit halfway between lines. A point exactly halfway keeps the
+  // line nearer the centre, which has the lower mode index. The mode of each
   // distance is looked up while the compares resolve.
   logic [8:0] half_spacing;
   logic       beyond_1;
