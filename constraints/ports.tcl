@@ -37,12 +37,18 @@ set_output_delay {*}$core_edge -min 0 $res_outputs
 set_input_delay  {*}$core_edge -max $budget(res) [get_ports res_ready]
 set_input_delay  {*}$core_edge -min 0 [get_ports res_ready]
 
-# Test pins
-set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+# Test pins, with chains 0 to 14 on clk_core
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend core_scan_in  "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set test_inputs [get_ports [concat scan_en test_mode $core_scan_in]]
 set_input_delay  {*}$core_edge -max $budget(test) $test_inputs
 set_input_delay  {*}$core_edge -min 0 $test_inputs
-set_output_delay {*}$core_edge -max $budget(test) [get_ports {scan_out[*]}]
-set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -max $budget(test) [get_ports $core_scan_out]
+set_output_delay {*}$core_edge -min 0 [get_ports $core_scan_out]
 
 # -----------------------------------------------------------------------------
 # clk_ring interfaces
@@ -54,6 +60,14 @@ set_input_delay  {*}$ring_edge -max 4000 $ring_inputs
 set_input_delay  {*}$ring_edge -min 0 $ring_inputs
 set_output_delay {*}$ring_edge -max 4000 $ring_outputs
 set_output_delay {*}$ring_edge -min 0 $ring_outputs
+
+# Scan chain 15 holds the clk_ring flops
+set ring_scan_in  [get_ports {scan_in[15]}]
+set ring_scan_out [get_ports {scan_out[15]}]
+set_input_delay  {*}$ring_edge -max 4000 $ring_scan_in
+set_input_delay  {*}$ring_edge -min 0 $ring_scan_in
+set_output_delay {*}$ring_edge -max 4000 $ring_scan_out
+set_output_delay {*}$ring_edge -min 0 $ring_scan_out
 
 # -----------------------------------------------------------------------------
 # Asynchronous resets

@@ -14,6 +14,10 @@ source constraints/clocks.tcl
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester keeps both resets released while it shifts. In test_mode the
+# reset ports reach the ready and valid outputs without a synchroniser.
+set_case_analysis 1 [get_ports {rst_core_n rst_ring_n}]
+
 # -----------------------------------------------------------------------------
 # Port budgets
 # -----------------------------------------------------------------------------
