@@ -78,8 +78,9 @@ module core_regs (
     end
   end
 
-  // rst_n asserts asynchronously, so the ring sees a core reset at once
-  assign core_active = armed && rst_n;
+  // The ring synchronises this level, so it leaves a register alone. The
+  // first core edge in reset clears it.
+  assign core_active = armed;
 
   // ===========================================================================
   // Error flags

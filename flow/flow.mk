@@ -1,0 +1,146 @@
+# =============================================================================
+# flow.mk : synthesis, floorplan and placement of gpm_preselector
+# =============================================================================
+
+FLOW_DIR        ?= build/flow
+FLOW_SDC        ?= constraints/func.sdc
+FLOW_LANES      ?= 16
+FLOW_PERIOD_PS  ?= 943
+FLOW_THREADS    ?= 8
+FLOW_VT_LIST    ?= LVT RVT SLVT
+FLOW_HEIGHT     ?= 181.98
+FLOW_UTILIZATION ?= 0.54
+FLOW_PLACE_DENSITY ?= 0.60
+PYTHON3         ?= python3
+YOSYS           ?= yosys
+OPENROAD        ?= openroad
+
+# RTL list from design.json, else the package ahead of every other source
+FLOW_RTL ?= $(or $(shell test -f design.json && $(PYTHON3) -c \
+  'import json; print(" ".join(json.load(open("design.json"))["files"]))'), \
+  $(filter rtl/gpm_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out rtl/gpm_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+
+export FLOW_DIR FLOW_SDC FLOW_LANES FLOW_PERIOD_PS FLOW_THREADS FLOW_VT_LIST \
+       FLOW_HEIGHT FLOW_UTILIZATION FLOW_PLACE_DENSITY FLOW_RTL
+
+FLOW_TIME  = /usr/bin/time -f "%e s %M kB" -o $(FLOW_DIR)/logs/$(1).time
+FLOW_STAMP = $(FLOW_DIR)/stamps
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+
+# A stage is redone when the content of its inputs changes, never for a date:
+# each stamp holds a hash of its inputs and is rewritten only when it differs.
+# $(1) stage, $(2) input files, $(3) settings
+define flow_stamp
+	@mkdir -p $(FLOW_STAMP) $(FLOW_DIR)/logs
+	@{ sha256sum $(2) | cut -d' ' -f1; echo '$(3)'; } | sha256sum | cut -d' ' -f1 > $(FLOW_STAMP)/$(1).new
+	@if cmp -s $(FLOW_STAMP)/$(1).new $(FLOW_STAMP)/$(1); then rm -f $(FLOW_STAMP)/$(1).new; \
+	 else mv -f $(FLOW_STAMP)/$(1).new $(FLOW_STAMP)/$(1); echo "flow: $(1) inputs changed"; fi
+endef
+
+# $(1) stage, $(2) script
+define flow_openroad
+	@echo "flow: $(1)"
+	@$(call FLOW_TIME,$(1)) $(OPENROAD) -no_init -no_splash -exit $(2) > $(FLOW_DIR)/logs/$(1).log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }
+endef
+
+.PHONY: flow-inputs
+flow-inputs:
+
+$(FLOW_STAMP)/synth: flow-inputs
+	$(call flow_stamp,synth,flow/synth.tcl flow/common.tcl $(FLOW_RTL),$(FLOW_RTL) $(FLOW_LANES) $(FLOW_PERIOD_PS) $(FLOW_VT_LIST) $(FLOW_HOME))
+
+$(FLOW_STAMP)/floorplan: $(FLOW_STAMP)/synth flow-inputs
+	$(call flow_stamp,floorplan,flow/floorplan.tcl flow/common.tcl $<,$(FLOW_HEIGHT) $(FLOW_UTILIZATION) $(FLOW_WIDTH))
+
+$(FLOW_STAMP)/scan_swap: $(FLOW_STAMP)/floorplan flow-inputs
+	$(call flow_stamp,scan_swap,flow/scan_swap.tcl flow/common.tcl $<,)
+
+$(FLOW_STAMP)/pdn: $(FLOW_STAMP)/scan_swap flow-inputs
+	$(call flow_stamp,pdn,flow/pdn.tcl flow/common.tcl $<,)
+
+$(FLOW_STAMP)/place_gp: $(FLOW_STAMP)/pdn flow-inputs
+	$(call flow_stamp,place_gp,flow/place.tcl flow/common.tcl $(FLOW_SDC) $<,$(FLOW_PLACE_DENSITY) $(FLOW_THREADS))
+
+$(FLOW_STAMP)/scan_stitch: $(FLOW_STAMP)/place_gp flow-inputs
+	$(call flow_stamp,scan_stitch,flow/scan_stitch.tcl flow/common.tcl $<,)
+
+$(FLOW_STAMP)/detail_place: $(FLOW_STAMP)/scan_stitch flow-inputs
+	$(call flow_stamp,detail_place,flow/detail_place.tcl flow/common.tcl $(FLOW_SDC) $<,)
+
+$(FLOW_STAMP)/report: $(FLOW_STAMP)/detail_place flow-inputs
+	$(call flow_stamp,report,flow/report.tcl flow/common.tcl $(FLOW_SDC) $<,)
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+$(FLOW_DIR)/1_synth.v: $(FLOW_STAMP)/synth
+	@echo "flow: synth"
+	@$(call FLOW_TIME,synth) $(YOSYS) -c flow/synth.tcl > $(FLOW_DIR)/logs/synth.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/synth.log; exit 1; }
+
+$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_STAMP)/floorplan $(FLOW_DIR)/1_synth.v
+	$(call flow_openroad,floorplan,flow/floorplan.tcl)
+
+$(FLOW_DIR)/2_2_scan_swap.odb: $(FLOW_STAMP)/scan_swap $(FLOW_DIR)/2_1_floorplan.odb
+	$(call flow_openroad,scan_swap,flow/scan_swap.tcl)
+
+$(FLOW_DIR)/2_3_pdn.odb: $(FLOW_STAMP)/pdn $(FLOW_DIR)/2_2_scan_swap.odb
+	$(call flow_openroad,pdn,flow/pdn.tcl)
+
+$(FLOW_DIR)/3_1_place_gp.odb: $(FLOW_STAMP)/place_gp $(FLOW_DIR)/2_3_pdn.odb
+	$(call flow_openroad,place_gp,flow/place.tcl)
+
+$(FLOW_DIR)/3_2_scan_stitch.odb: $(FLOW_STAMP)/scan_stitch $(FLOW_DIR)/3_1_place_gp.odb
+	$(call flow_openroad,scan_stitch,flow/scan_stitch.tcl)
+
+$(FLOW_DIR)/3_3_place.odb: $(FLOW_STAMP)/detail_place $(FLOW_DIR)/3_2_scan_stitch.odb
+	$(call flow_openroad,detail_place,flow/detail_place.tcl)
+
+$(FLOW_DIR)/reports/place.txt: $(FLOW_STAMP)/report $(FLOW_DIR)/3_3_place.odb
+	$(call flow_openroad,report,flow/report.tcl)
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+
+.PHONY: synth floorplan place flow-report flow-check flow-check-test flow-ci flow-times flow-clean
+
+synth: $(FLOW_DIR)/1_synth.v
+
+floorplan: $(FLOW_DIR)/2_3_pdn.odb
+
+place: $(FLOW_DIR)/reports/place.txt
+
+flow-report: $(FLOW_DIR)/reports/place.txt
+
+# Floorplan, scan, supply and constraint targets on the legal placement
+flow-check: $(FLOW_DIR)/3_3_place.odb
+	@FLOW_DB=$(FLOW_DIR)/3_3_place.odb $(OPENROAD) -no_init -no_splash -exit \
+	  scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)|passed, ' $(FLOW_DIR)/logs/check.log; exit $$status
+
+# The check must fail on a placement with a cell moved into the notch.
+flow-check-test: $(FLOW_DIR)/3_3_place.odb
+	@$(OPENROAD) -no_init -no_splash -exit tests/cases/notch_cell.tcl > $(FLOW_DIR)/logs/notch_cell.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/notch_cell.log; exit 1; }
+	@FLOW_DB=$(FLOW_DIR)/tests/notch_cell.odb $(OPENROAD) -no_init -no_splash -exit \
+	  scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_notch_cell.log 2>&1; \
+	  if [ $$? -eq 0 ]; then echo "flow-check-test: check passed a cell in the notch"; exit 1; fi; \
+	  grep -q '^FAIL notch_cells' $(FLOW_DIR)/logs/check_notch_cell.log \
+	  || { echo "flow-check-test: check failed, but not on the notch"; exit 1; }; \
+	  echo "flow-check-test: cell in the notch rejected"
+
+flow-ci: flow-check flow-check-test
+
+flow-times:
+	@for stage in synth floorplan scan_swap pdn place_gp scan_stitch detail_place report; do \
+	  test -f $(FLOW_DIR)/logs/$$stage.time && printf "%-14s %s\n" $$stage "$$(tail -1 $(FLOW_DIR)/logs/$$stage.time)"; \
+	done; true
+
+flow-clean:
+	rm -rf $(FLOW_DIR)/stamps $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/*.odb $(FLOW_DIR)/1_synth.v
