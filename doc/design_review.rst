@@ -106,7 +106,7 @@ that covers it. Bench runs are named by their ``+test=`` value.
      - High
      - Static ``ring_node_id`` pins give each instance its address
        (interface 2, 6.1)
-     - ``reset_ring`` (frames for another node are forwarded unchanged)
+     - ``bist_pass`` (frames for another node come back unchanged)
    * - S3
      - Whether an illegal request consumes a prediction pair was not defined,
        so the block and motion compensation could disagree
@@ -121,7 +121,8 @@ that covers it. Bench runs are named by their ``+test=`` value.
      - The core's request synchroniser is not reset, and the core takes no
        request until it has seen it low; the node aborts on core-in-reset
        (interface 6.3)
-     - ``bist_pass`` (core reset in mid-session)
+     - ``bist_pass`` (core reset in mid-session, start request held open),
+       ``ring_tb``
    * - S5
      - ``src_tag`` had no meaning, so after a core reset ingest could not find
        a CTU boundary

@@ -202,16 +202,16 @@ until each beat is taken, and the beats of the next CU follow.
 The outcome is fixed wherever two requests meet on one resource, as the
 following table gives.
 
-=============================================  ============================================
-Case                                           Outcome
-=============================================  ============================================
-CU request for a CTU not yet received          Accepted and queued; the CU waits
-Pair offered before its CU reaches pair load   Waits; ``pred_ready`` is low
-Error event and a clearing write in one cycle  The bit stays set
-MBIST start written while pending or running   Ignored
-Status read in the cycle BIST ends             Old or new value; the order is free
-Frame for this node while the core is in reset Answered with ``err`` = 1 (section 6)
-=============================================  ============================================
+===============================================  ====================================
+Case                                             Outcome
+===============================================  ====================================
+CU request for a CTU not yet received            Accepted and queued; the CU waits
+Pair offered before its CU reaches pair load     Waits; ``pred_ready`` is low
+Error event and a clearing write in one cycle    The bit stays set
+MBIST start written while pending or running     Ignored
+Status read in the cycle BIST ends               Old or new value; the order is free
+Core register frame while the core is in reset   Answered with ``err`` = 1 (section 6)
+===============================================  ====================================
 
 4.3 Resets
 ----------
@@ -355,14 +355,14 @@ GPM slopes 0, 1/4, 1/2, 1, 2 and vertical. With ``ax = |Gx|`` and
 
 The quadrant and ``k`` give the angle:
 
-=======================  ==================
-Quadrant                 Angle for k = 0..5
-=======================  ==================
+========================  ==================
+Quadrant                  Angle for k = 0..5
+========================  ==================
 ``Gx >= 0``, ``Gy <= 0``  0 2 3 4 5 8
 ``Gx < 0``, ``Gy <= 0``   16 14 13 12 11 8
 ``Gx < 0``, ``Gy > 0``    16 18 19 20 21 24
 ``Gx >= 0``, ``Gy > 0``   0 30 29 28 27 24
-=======================  ==================
+========================  ==================
 
 The runner-up is the neighbour of the angle in ring order on the side where
 the gradient lies. With ``(nx, ny)`` the normal of the angle,
@@ -469,23 +469,23 @@ The registers are 32 bits wide and are given in the following table.
 Register 8 is in the ring node; the others are in the core and are reached
 through the handshake in 6.3.
 
-=====  ================  ======  ===============================================
-Addr   Name              Access  Fields
-=====  ================  ======  ===============================================
-0      ``ID``            R       ``0x47504D01``
-1      ``CONTROL``       W       [0] ``start``: 1 makes an MBIST start pending
-2      ``MBIST_STATUS``  R       [0] pending, [1] busy, [2] done, [3] pass,
-                                 [4] fail, [12:8] first failing memory
-3      ``MBIST_FAILMAP`` R       [23:0] one bit for each memory
-4      ``ERROR``         R/W1C   [0] ``ILLEGAL_CU``, [1] ``PRED_TAG``,
-                                 [2] ``SRC_FRAME``
-8      ``RING_STATUS``   R       [0] core in reset, [7:4] ``ring_node_id``
-=====  ================  ======  ===============================================
+=====  =================  ======  ===============================================
+Addr   Name               Access  Fields
+=====  =================  ======  ===============================================
+0      ``ID``             R       ``0x47504D01``
+1      ``CONTROL``        W       [0] ``start``: 1 makes an MBIST start pending
+2      ``MBIST_STATUS``   R       [0] pending, [1] busy, [2] done, [3] pass,
+                                  [4] fail, [12:8] first failing memory
+3      ``MBIST_FAILMAP``  R       [23:0] one bit for each memory
+4      ``ERROR``          R/W1C   [0] ``ILLEGAL_CU``, [1] ``PRED_TAG``,
+                                  [2] ``SRC_FRAME``
+8      ``RING_STATUS``    R       [0] core in reset, [7:4] ``ring_node_id``
+=====  =================  ======  ===============================================
 
 ``done``, ``pass``, ``fail``, the first failing memory and the map hold their
 values until the next start write or core reset, and read as 0 from that
-write on. A read of a write-only register
-returns 0; a write to a read-only one is ignored. Both get ``done`` = 1,
+write on. A read of a write-only register returns 0, and a write to a
+read-only one is ignored. Both get ``done`` = 1,
 ``err`` = 0. Addresses 5 to 7 and 9 to 15 get ``err`` = 1.
 
 6.3 Core handshake

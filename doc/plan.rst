@@ -163,3 +163,71 @@ inverted output, so each chain segment inverts.
 MBIST is started by a ring write and runs March C- (ten operations an
 address) on all 24 memories in parallel. The 128-word memories take part
 only on addresses below 128, so their elements keep March order.
+
+6 Floorplan
+===========
+
+The outline is an L. Of a W by H bounding box the northeast corner, 0.4 W by
+0.45 H, is the notch, which belongs to motion compensation. No cell, row,
+wire or grid shape of this block lies in it, and every routing layer carries
+a blockage over it.
+
+6.1 Outline
+-----------
+
+The outline is sized so that the cells, counted with scan flops, and the
+macros fill 54% of the L core after synthesis. The sizes follow in the
+table below, from the first synthesis at 16 lanes (run r02 in the run
+records).
+
+=============================  ============  ====================================
+Quantity                       Value         Source
+=============================  ============  ====================================
+Macro area                     8,467 um2     20 x 8.36 x 42.0 + 4 x 16.72 x 21.6
+Cell area with scan flops      11,548 um2    Synthesis, flops at SDFHx1 size
+L core at 54%                  37,131 um2    (8,467 + 11,548) / 0.54, on the grid
+H                              181.98 um     Fixed, see below
+W                              254.88 um     Solved from the core area
+Notch                          101.95 x      0.4 W by 0.45 H, rounded to the site
+                               81.54 um      and row grid
+Die area                       38,070 um2    L outline
+=============================  ============  ====================================
+
+H is held and every change of area is taken from W. Below the notch edge, at
+0.55 H = 100.44 um, the prediction array needs its input strip (8 um), two
+rows of 42 um macros and their halos, 96 um in all, so H may not fall below
+176 um. The notch edge, 102 um long, holds a row of five prediction macros
+(about 72 um with their channels).
+
+6.2 Macros
+----------
+
+The arrays follow the data flow. The macros are placed by script, found by
+instance name, in R0 or MY only, because all fakeram7 pins lie on one edge
+on M4. Mirrored neighbours share an 8 um pin-face channel, so that two 2 um
+halos leave 4 um of rows for the wrapper registers, and backs stand 2 um
+apart.
+
+* The source array, two rows (one per CTU slot) of five macros, sits on the
+  west edge next to the source pins.
+* The prediction array, two rows (one per candidate) of five macros, sits
+  under the notch edge with its outer pin faces turned west towards the
+  refine lanes. An 8 um strip between the notch edge and the array holds the
+  ``pred_`` input registers.
+* The gradient map, two by two macros, sits on the west edge north of the
+  source array, next to the vote.
+
+The refine lanes are spread along the inside corner of the L, between the
+two arrays, and the result registers sit at the south pins.
+
+6.3 Pins and grid
+-----------------
+
+Pins are placed by edge: source, CU request, ring, scan, test, clock and
+reset pins on the west edge, ``pred_`` on the inner horizontal edge of the
+notch, and ``res_`` on the south edge. Signal pins are on M4 and M5.
+
+Signals are routed on M1 to M7. The grid has M1 and M2 follow-pins, M5 and
+M6 straps at a 10.8 um pitch, M7 only for via stacks, and an M8 and M9 mesh
+at a 21.6 um pitch whose M9 straps are the block's supply pins. Each macro is
+joined from its M4 supply pins through M5 straps of its own.

@@ -1,0 +1,30 @@
+.. =============================================================================
+.. index.rst : table of implementation runs
+.. =============================================================================
+
+=====================================
+Implementation runs
+=====================================
+
+1 Runs
+======
+
+Every run of the flow that decided something is listed in the following
+table, failed ones too. Timing is setup at the slow corner (SS, 0.63 V,
+100 C) with the functional constraints, 5% derates and 30 ps of uncertainty.
+Clocks are ideal up to placement, so hold is not judged there. Overflow is
+the global-route estimate on the placed block. Area is the standard-cell area
+without macros.
+
+=====  =====  ===========  ========  ========  ====  ========  ===  ==========  ==========
+Run    Time   Stage        WNS (ps)  TNS (ps)  Hold  Overflow  DRC  Area (um2)  Record
+=====  =====  ===========  ========  ========  ====  ========  ===  ==========  ==========
+r01    07:25  Synthesis    \-        \-        \-    \-        \-   11,548      r01_synthesis
+r02    07:36  Placement    -17.2     -51.7     \-    \-        \-   11,838      r02_first_placement
+r03    08:03  Placement    -3,610    -30,187   \-    \-        \-   11,906      r03_port_budgets
+r04    09:31  Placement    -45.2     -46.3     \-    0         \-   11,916      r04_placement
+=====  =====  ===========  ========  ========  ====  ========  ===  ==========  ==========
+
+All runs are of 21 December 2026 on the full-size design at 943 ps with
+``LANES`` = 16. Run r04 is the flow of commit af689bd and the placement that
+the README cites.
