@@ -177,15 +177,14 @@ a blockage over it.
 
 The outline is sized so that the cells, counted with scan flops, and the
 macros fill 54% of the L core after synthesis. The sizes follow in the
-table below, from the first synthesis at 16 lanes (run r02 in the run
-records).
+table below, from the synthesis at 16 lanes of run r05.
 
 =============================  ============  ====================================
 Quantity                       Value         Source
 =============================  ============  ====================================
 Macro area                     8,467 um2     20 x 8.36 x 42.0 + 4 x 16.72 x 21.6
-Cell area with scan flops      11,548 um2    Synthesis, flops at SDFHx1 size
-L core at 54%                  37,131 um2    (8,467 + 11,548) / 0.54, on the grid
+Cell area with scan flops      11,535 um2    Synthesis, flops at SDFHx1 size
+L core at 54%                  37,131 um2    (8,467 + 11,535) / 0.54, on the grid
 H                              181.98 um     Fixed, see below
 W                              254.88 um     Solved from the core area
 Notch                          101.95 x      0.4 W by 0.45 H, rounded to the site

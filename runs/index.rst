@@ -23,8 +23,9 @@ r01    07:25  Synthesis    \-        \-        \-    \-        \-   11,548      
 r02    07:36  Placement    -17.2     -51.7     \-    \-        \-   11,838      r02_first_placement
 r03    08:03  Placement    -3,610    -30,187   \-    \-        \-   11,906      r03_port_budgets
 r04    09:31  Placement    -45.2     -46.3     \-    0         \-   11,916      r04_placement
+r05    10:01  Placement    -36.0     -60.5     \-    0         \-   11,896      r05_clean_checkout
 =====  =====  ===========  ========  ========  ====  ========  ===  ==========  ==========
 
 All runs are of 21 December 2026 on the full-size design at 943 ps with
-``LANES`` = 16. Run r04 is the flow of commit af689bd and the placement that
-the README cites.
+``LANES`` = 16. Run r05 is the continuous-integration run of commit 67e3b36
+on a clean checkout, and the placement that the README cites.

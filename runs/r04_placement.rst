@@ -9,9 +9,10 @@ r04: placement at 943 ps
 1 Result
 ========
 
-The flow of commit af689bd (``make place``) gave a legal placement of 82,669
-cells and 24 macros with setup at SS of -45.2 ps, inside the target of
--47 ps (5% of the period). The figures follow from
+The flow as committed in af689bd (``make place``), on the RTL of that commit
+before its change of ``core_regs.sv``, gave a legal placement of 82,669 cells
+and 24 macros with setup at SS of -45.2 ps, inside the target of -47 ps (5%
+of the period). Run r05 repeats it on a clean checkout. The figures follow from
 ``build/flow/reports/place.txt``.
 
 =======================  ==========
@@ -27,8 +28,6 @@ TNS                      -46.3 ps
 LVT, RVT, SLVT           19.8%, 64.8%, 15.4%
 Global-route overflow    0
 =======================  ==========
-
-.. image:: r04_place.png
 
 2 Worst path
 ============

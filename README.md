@@ -7,7 +7,7 @@ pair of inter candidates in both orders. It is one flat ASAP7 block at
 1.06 GHz (943 ps) with 24 SRAM macros, memory BIST and 16 scan chains, on an
 L-shaped outline whose northeast corner belongs to motion compensation.
 
-![Placed block, run r04](runs/r04_place.png)
+![Placed block, run r05](runs/r05_place.png)
 
 The block is not signed off. The flow ends at legal placement, and the
 clock tree, routing and the full sign-off run are still to come.
@@ -16,7 +16,8 @@ clock tree, routing and the full sign-off run are still to come.
 
 Each figure names the run that measured it and the commit it ran on. Bench
 figures come from the sign-off bench check on the RTL, layout figures from
-the placed block of run r04 (ideal clocks).
+the placed block of run r05 (ideal clocks), both from the CI run of commit
+67e3b36 on a clean checkout.
 
 | Target | Specified | Measured | Run, commit |
 |---|---|---|---|
@@ -24,14 +25,15 @@ the placed block of run r04 (ideal clocks).
 | One 64x64 CU with its pair load | at most 2,560 cycles | 2,560 | bench `cu64`, 67e3b36 |
 | MBIST session, start to done | at most 8,000 cycles | 2,789 | bench `bist_pass`, 67e3b36 |
 | Rank latency after the last vote | at most 12 cycles | 11 | `rank_tb`, 67e3b36 |
-| Setup at SS, 943 ps | slack at least 0 | -45.2 ps (placement, ideal clocks) | r04, af689bd |
+| Setup at SS, 943 ps | slack at least 0 | -36.0 ps (placement, ideal clocks) | r05, 67e3b36 |
 | Hold at SS and FF | slack at least 0 | not measured (no clock tree) | |
-| SLVT share of cells | at most 32% | 15.4% | r04, af689bd |
+| SLVT share of cells | at most 32% | 15.3% | r05, 67e3b36 |
 | Static IR drop, func and mbist | at most 3% per rail | not measured | |
-| Scan chains | 16 of at most 800 flops | 16, longest 786 | r04, af689bd |
-| Starting utilization of the L core | 54% | 53.9% at sizing, 55.4% placed | r04, af689bd |
-| Cells | about 50,000, at most 100,000 | 82,669 | r04, af689bd |
-| Bench coverage | 90% lines and branches | 99.2% lines, 99.0% branches | sign-off coverage, 374d9b3 |
+| Scan chains | 16 of at most 800 flops | 16, longest 786 | r05, 67e3b36 |
+| Starting utilization of the L core | 54% | 53.9% at sizing, 55.3% placed | r05, 67e3b36 |
+| Cells | about 50,000, at most 100,000 | 82,492 | r05, 67e3b36 |
+| Bench coverage | 90% lines and branches | 99.2% lines, 99.0% branches | sign-off coverage, 67e3b36 |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, 18 of 20 | sign-off mutants, 67e3b36 |
 
 ## Layout of the repository
 
@@ -75,3 +77,10 @@ failing case, and then `signoff run --early` on the placed database.
 What is not met stands in `signoff/pending` with its figure. The model's
 self-test lists 156 straight-edge cases that the two-sample gradient grid
 cannot rank, each of a known kind; the rest of its checks pass.
+
+Three mutants survive the bench. Two change no output: an extra BIST read
+of the source memories in the first and last cycles of a session
+(`mem_array.sv`, the reset value of `src_bist_ce`), whose data nothing uses,
+and a one-cycle hold of the CU row in the vote (`vote.sv`, `cu_y4`) in a
+cycle where it is not read. The third ties the test enable of the refine
+clock gate high, which only keeps the clock running.
