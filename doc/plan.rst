@@ -152,6 +152,20 @@ mbist      0              0            943 ps        BIST select held at 1
 Coarse clock gates sit in a wrapper around ``ICGx1_ASAP7_75t_R``, one for
 each idle register group of a unit, with the test enable on ``scan_en``.
 
+4.1 Clock tree
+--------------
+
+``clk_core`` enters on the west edge beside the source pins and is built as
+one balanced tree of BUFx12 buffers over all its registers, the three clock
+gates included. The SRAM clock pins are left out while the tree is built,
+because the tree builder would otherwise give them a macro tree of their
+own, clocked well before the registers that feed their inputs, and the
+50 ps input hold of the macros would then need many more delay cells. After
+the tree each SRAM gets its own buffer at its clock pin, fed from two levels
+above the leaf of its input registers, so that it is clocked within about
+20 ps of the register mean. ``clk_ring`` has a small tree of its own. Clock
+wires are estimated on M5, the layer of the trunk.
+
 5 Test
 ======
 

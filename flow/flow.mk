@@ -1,5 +1,5 @@
 # =============================================================================
-# flow.mk : synthesis, floorplan and placement of gpm_preselector
+# flow.mk : synthesis to global route of gpm_preselector
 # =============================================================================
 
 FLOW_DIR        ?= build/flow
@@ -74,6 +74,15 @@ $(FLOW_STAMP)/detail_place: $(FLOW_STAMP)/scan_stitch flow-inputs
 $(FLOW_STAMP)/report: $(FLOW_STAMP)/detail_place flow-inputs
 	$(call flow_stamp,report,flow/report.tcl flow/common.tcl $(FLOW_SDC) $<,)
 
+FLOW_LATE_INPUTS = flow/common.tcl flow/stage_report.tcl $(FLOW_SDC) constraints/clocks.tcl \
+                   constraints/ports.tcl /opt/signoff/sdc.tcl
+
+$(FLOW_STAMP)/cts: $(FLOW_STAMP)/detail_place flow-inputs
+	$(call flow_stamp,cts,flow/cts.tcl $(FLOW_LATE_INPUTS) $<,$(FLOW_THREADS))
+
+$(FLOW_STAMP)/grt: $(FLOW_STAMP)/cts flow-inputs
+	$(call flow_stamp,grt,flow/route_global.tcl $(FLOW_LATE_INPUTS) $<,$(FLOW_THREADS))
+
 # ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
@@ -104,17 +113,28 @@ $(FLOW_DIR)/3_3_place.odb: $(FLOW_STAMP)/detail_place $(FLOW_DIR)/3_2_scan_stitc
 $(FLOW_DIR)/reports/place.txt: $(FLOW_STAMP)/report $(FLOW_DIR)/3_3_place.odb
 	$(call flow_openroad,report,flow/report.tcl)
 
+# Each of the two stages writes its own reports, cts.txt and grt.txt.
+$(FLOW_DIR)/4_1_cts.odb: $(FLOW_STAMP)/cts $(FLOW_DIR)/3_3_place.odb
+	$(call flow_openroad,cts,flow/cts.tcl)
+
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_STAMP)/grt $(FLOW_DIR)/4_1_cts.odb
+	$(call flow_openroad,grt,flow/route_global.tcl)
+
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
 
-.PHONY: synth floorplan place flow-report flow-check flow-check-test flow-ci flow-times flow-clean
+.PHONY: synth floorplan place cts grt flow-report flow-check flow-check-test flow-ci flow-times flow-clean
 
 synth: $(FLOW_DIR)/1_synth.v
 
 floorplan: $(FLOW_DIR)/2_3_pdn.odb
 
 place: $(FLOW_DIR)/reports/place.txt
+
+cts: $(FLOW_DIR)/4_1_cts.odb
+
+grt: $(FLOW_DIR)/5_1_grt.odb
 
 flow-report: $(FLOW_DIR)/reports/place.txt
 
@@ -138,7 +158,7 @@ flow-check-test: $(FLOW_DIR)/3_3_place.odb
 flow-ci: flow-check flow-check-test
 
 flow-times:
-	@for stage in synth floorplan scan_swap pdn place_gp scan_stitch detail_place report; do \
+	@for stage in synth floorplan scan_swap pdn place_gp scan_stitch detail_place report cts grt; do \
 	  test -f $(FLOW_DIR)/logs/$$stage.time && printf "%-14s %s\n" $$stage "$$(tail -1 $(FLOW_DIR)/logs/$$stage.time)"; \
 	done; true
 

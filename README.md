@@ -9,15 +9,17 @@ L-shaped outline whose northeast corner belongs to motion compensation.
 
 ![Placed block, run r05](runs/r05_place.png)
 
-The block is not signed off. The flow ends at legal placement, and the
-clock tree, routing and the full sign-off run are still to come.
+The block is not signed off. The flow runs through the clock tree and global
+routing, where setup and hold are met; detailed routing, extraction and the
+full sign-off run are still to come.
 
 ## Targets and results
 
 Each figure names the run that measured it and the commit it ran on. Bench
 figures come from the sign-off bench check on the RTL, layout figures from
 the placed block of run r05 (ideal clocks), both from the CI run of commit
-67e3b36 on a clean checkout.
+67e3b36 on a clean checkout. Run r06 took the placement of r04 through the
+clock tree and global routing with the scripts of the commit that adds them.
 
 | Target | Specified | Measured | Run, commit |
 |---|---|---|---|
@@ -25,8 +27,8 @@ the placed block of run r05 (ideal clocks), both from the CI run of commit
 | One 64x64 CU with its pair load | at most 2,560 cycles | 2,560 | bench `cu64`, 67e3b36 |
 | MBIST session, start to done | at most 8,000 cycles | 2,789 | bench `bist_pass`, 67e3b36 |
 | Rank latency after the last vote | at most 12 cycles | 11 | `rank_tb`, 67e3b36 |
-| Setup at SS, 943 ps | slack at least 0 | -36.0 ps (placement, ideal clocks) | r05, 67e3b36 |
-| Hold at SS and FF | slack at least 0 | not measured (no clock tree) | |
+| Setup at SS, 943 ps | slack at least 0 | -36.0 ps at placement (ideal clocks); +2.8 ps at global route | r05, 67e3b36; r06 |
+| Hold at SS and FF | slack at least 0 | +12.0 ps SS, +3.0 ps FF at global route | r06 |
 | SLVT share of cells | at most 32% | 15.3% | r05, 67e3b36 |
 | Static IR drop, func and mbist | at most 3% per rail | not measured | |
 | Scan chains | 16 of at most 800 flops | 16, longest 786 | r05, 67e3b36 |
@@ -70,7 +72,8 @@ their generator's output, runs the rank testbench, runs
 `signoff run signoff/gpm_preselector.toml --only lock,design,bench,coverage,mutants`
 beside the flow through legal placement with the floorplan check and its
 failing case, and then `signoff run --early` on the placed database.
-`make unit` runs every unit testbench; `make place` runs the flow alone.
+`make unit` runs every unit testbench; `make place` runs the flow alone, and
+`make cts grt` continues it through the clock tree and global routing.
 
 ## Open items
 
