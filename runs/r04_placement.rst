@@ -51,6 +51,12 @@ inverted one, and it drives seven loads with a 240 ps slew, which costs
 upsizing. Allowing the larger scan flops in repair, or a copy of the weight
 register per lane group, would recover the slack.
 
+The rank unit's round-winner cycle was the tightest stage of the vote in a
+trial of that unit alone (0 ps at 943 ps with ideal clocks). Before this run
+its winning group was decoded by shifting the packed winner index; commit
+5131e8a decodes it from each group leader directly. No rank path is among
+the failing paths of r04 or r05.
+
 3 Congestion
 ============
 
