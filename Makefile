@@ -132,7 +132,7 @@ OWN_CHECKS  := xprop xprop-test rank-latency rank-latency-test scan-check scan-c
 
 signoff: gds final
 	@status=0; \
-	  signoff run $(DESIGN) -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	  signoff run $(DESIGN) -j 8 --record --out $(SIGNOFF_OUT) || status=1; \
 	  $(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	  exit $$status
 

@@ -240,10 +240,12 @@ report_stage_timing cts_tree
 
 # The macro inputs need 50 ps of hold at every corner, about 20 ps more than
 # a scan flop gives at FF. HB delay cells are freed for this repair only.
+# Hold is repaired to 15 ps, because routing took 7 ps of it and the block
+# must keep 5 ps at sign-off for the top level's flat timing.
 repair_timing -setup -setup_margin 5 -repair_tns 100
 set cells_before [instance_count]
 unset_dont_use [get_lib_cells HB*xp*]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+repair_timing -hold -hold_margin 15 -max_buffer_percent 10
 set_dont_use [get_lib_cells HB*xp*]
 set hold_buffers [expr {[instance_count] - $cells_before}]
 

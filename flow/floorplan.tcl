@@ -18,8 +18,29 @@ remove_buffers
 # Outline
 # ------------------------------------------------------------------------------
 
-# Flops are counted at the size of their scan twin, so the core is sized for
-# the scan netlist before the swap.
+# The outline was frozen with the RTL. Its width came from 54% starting
+# utilization of the L core, with flops counted at their scan twin's size.
+set width      255.744
+set height     181.98
+set notch_x    153.468
+set notch_y    100.44
+set margin     1.08
+set site_width 0.054
+
+set die  [list 0 0  $width 0  $width $notch_y  $notch_x $notch_y  $notch_x $height  0 $height]
+set core [list $margin $margin \
+               [expr {$width - $margin}] $margin \
+               [expr {$width - $margin}] [expr {$notch_y - $margin}] \
+               [expr {$notch_x - $margin}] [expr {$notch_y - $margin}] \
+               [expr {$notch_x - $margin}] [expr {$height - $margin}] \
+               $margin [expr {$height - $margin}]]
+initialize_floorplan -die_area $die -core_area $core -site $site
+source $platform/openRoad/make_tracks.tcl
+
+set core_area [expr {($width - 2 * $margin) * ($height - 2 * $margin)
+                     - ($width - $notch_x) * ($height - $notch_y)}]
+
+# Starting utilization, with flops counted at the size of their scan twin
 set scan_area  [expr {[[[ord::get_db] findMaster $scan_cell] getArea] / double($dbu * $dbu)}]
 set cell_area  0.0
 set macro_area 0.0
@@ -34,35 +55,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-
-# The notch takes 0.4 W by 0.45 H, so the L core is
-# (W - 2m)(H - 2m) - 0.18 W H for a core margin m. H is held and W is solved.
-set utilization [env_or FLOW_UTILIZATION 0.54]
-set height      [env_or FLOW_HEIGHT 181.98]
-set margin      1.08
-set row_height  0.27
-set site_width  0.054
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set width [expr {($core_target + 2 * $margin * ($height - 2 * $margin))
-                 / ($height - 2 * $margin - 0.18 * $height)}]
-set width [expr {max($width, 180.0)}]
-set width [expr {ceil($width / (8 * $site_width)) * 8 * $site_width}]
-set width [env_or FLOW_WIDTH $width]
-set notch_x [expr {round(0.6 * $width / $site_width) * $site_width}]
-set notch_y [expr {ceil(0.55 * $height / (2 * $row_height)) * 2 * $row_height}]
-
-set die  [list 0 0  $width 0  $width $notch_y  $notch_x $notch_y  $notch_x $height  0 $height]
-set core [list $margin $margin \
-               [expr {$width - $margin}] $margin \
-               [expr {$width - $margin}] [expr {$notch_y - $margin}] \
-               [expr {$notch_x - $margin}] [expr {$notch_y - $margin}] \
-               [expr {$notch_x - $margin}] [expr {$height - $margin}] \
-               $margin [expr {$height - $margin}]]
-initialize_floorplan -die_area $die -core_area $core -site $site
-source $platform/openRoad/make_tracks.tcl
-
-set core_area [expr {($width - 2 * $margin) * ($height - 2 * $margin)
-                     - ($width - $notch_x) * ($height - $notch_y)}]
 
 # ------------------------------------------------------------------------------
 # Notch

@@ -208,6 +208,14 @@ flow-check-test: $(FLOW_DIR)/3_3_place.odb
 	  grep -q '^FAIL notch_cells' $(FLOW_DIR)/logs/check_notch_cell.log \
 	  || { echo "flow-check-test: check failed, but not on the notch"; exit 1; }; \
 	  echo "flow-check-test: cell in the notch rejected"
+	@$(OPENROAD) -no_init -no_splash -exit tests/cases/outline_wide.tcl > $(FLOW_DIR)/logs/outline_wide.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/outline_wide.log; exit 1; }
+	@FLOW_DB=$(FLOW_DIR)/tests/outline_wide.odb $(OPENROAD) -no_init -no_splash -exit \
+	  scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_outline_wide.log 2>&1; \
+	  if [ $$? -eq 0 ]; then echo "flow-check-test: check passed a wider outline"; exit 1; fi; \
+	  grep -q '^FAIL outline_frozen' $(FLOW_DIR)/logs/check_outline_wide.log \
+	  || { echo "flow-check-test: check failed, but not on the outline"; exit 1; }; \
+	  echo "flow-check-test: wider outline rejected"
 
 flow-ci: flow-check flow-check-test
 

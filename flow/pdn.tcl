@@ -27,14 +27,16 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
 
-# The default via arrays from V5 upwards break the deck's cut spacing.
+# The default via arrays from V5 upwards break the deck's cut spacing, and
+# the M6 and M7 pads of a stack take the M8 strap's width. M8 straps are
+# therefore 0.544 um wide, under the 0.64 um that M6 may be across.
+add_pdn_connect -grid core -layers {M5 M6} -cut_pitch {0.12 0.4}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
@@ -50,7 +52,7 @@ define_pdn_grid -name macros -voltage_domains CORE -macro \
   -cells $macros -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M5 M6} -cut_pitch {0.12 0.4}
 add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.34 0.08}
 
 pdngen

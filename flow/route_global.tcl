@@ -43,7 +43,7 @@ repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 set hold_before [instance_count]
 unset_dont_use [get_lib_cells HB*xp*]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+repair_timing -hold -hold_margin 15 -max_buffer_percent 10
 set_dont_use [get_lib_cells HB*xp*]
 set repair_cells [expr {[instance_count] - $cells_before}]
 set hold_buffers [expr {[instance_count] - $hold_before}]

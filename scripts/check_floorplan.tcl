@@ -60,6 +60,17 @@ result notch_size [expr {abs($notch_w - 0.40) < 0.01 && abs($notch_h - 0.45) < 0
 result outline_size [expr {[um $height] >= 176.0 && [um $width] >= 180.0}] \
   "H [um $height] um (at least 176), W [um $width] um (at least 180)"
 
+# Outline frozen with the RTL
+set frozen {255.744 181.98 153.468 100.44}
+set drawn  [list [um $width] [um $height] [um $notch_x] [um $notch_y]]
+set same 1
+foreach value $drawn target $frozen {
+  if {abs($value - $target) > 0.0005} {
+    set same 0
+  }
+}
+result outline_frozen $same [format "W %.3f, H %.3f, notch corner at (%.3f, %.3f) um; frozen W 255.744, H 181.980, corner (153.468, 100.440)" {*}$drawn]
+
 # ------------------------------------------------------------------------------
 # Utilization
 # ------------------------------------------------------------------------------

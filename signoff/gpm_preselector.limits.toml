@@ -112,3 +112,13 @@ max    = 2560
 [[goal]]
 figure = "bench_mbist_cycles"       # March C- over all 24 macros
 max    = 8000
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------------------
+
+# Bounding box of the L outline, W 255.744 um by H 181.98 um, notch included
+[[goal]]
+figure = "die_area_um2"
+min    = 46539
+max    = 46541
