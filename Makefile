@@ -128,9 +128,9 @@ early: place
 # earlier one failed, and the target fails if any did.
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
 OWN_CHECKS  := xprop xprop-test rank-latency rank-latency-test scan-check scan-check-test \
-               figures-check figures-check-test
+               figures-check figures-check-test pins-check pins-check-test
 
-signoff: gds final
+signoff: gds final views
 	@status=0; \
 	  signoff run $(DESIGN) -j 8 --record --out $(SIGNOFF_OUT) || status=1; \
 	  $(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
@@ -203,6 +203,22 @@ SCAN_NETLIST ?= $(FLOW_DIR)/6_final.v
 SCAN_CHAINS  ?= $(FLOW_DIR)/scan_chains.txt
 
 .PHONY: scan-check scan-check-test
+
+# -----------------------------------------------------------------------------
+# Pin order against the port table
+# -----------------------------------------------------------------------------
+
+pins-check: $(VIEWS_DIR)/done
+	@$(PYTHON) scripts/pins_check.py doc/interface.rst $(VIEWS_DIR)/gpm_preselector_pins.csv
+
+# The check must fail on a pin order with one port turned round.
+pins-check-test: $(VIEWS_DIR)/done
+	@sed -f tests/cases/pins_turned.sed $(VIEWS_DIR)/gpm_preselector_pins.csv > $(VIEWS_DIR)/pins_turned.csv
+	@if $(PYTHON) scripts/pins_check.py doc/interface.rst $(VIEWS_DIR)/pins_turned.csv > $(VIEWS_DIR)/pins_turned.log; then \
+	  echo "pins-check-test: check passed a turned port"; exit 1; fi
+	@grep -q 'with another direction: res_ready' $(VIEWS_DIR)/pins_turned.log \
+	  || { echo "pins-check-test: check failed, but not on res_ready"; exit 1; }
+	@echo "pins-check-test: turned port rejected"
 
 scan-check: $(FLOW_DIR)/6_final.odb
 	@mkdir -p $(BUILD)/scan

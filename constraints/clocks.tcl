@@ -18,7 +18,11 @@ set_clock_uncertainty -hold  8  [get_clocks {clk_core clk_ring}]
 # Drivers and loads
 # -----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing models are written without driving cells, because a
+# driving cell on the clock port adds its delay to every arc of the model.
+if {![info exists ::timing_model]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # -----------------------------------------------------------------------------

@@ -166,6 +166,19 @@ above the leaf of its input registers, so that it is clocked within about
 20 ps of the register mean. ``clk_ring`` has a small tree of its own. Clock
 wires are estimated on M5, the layer of the trunk.
 
+4.2 Hold margin
+---------------
+
+The block is handed off with at least 5 ps of hold slack at SS and FF in
+every mode, because hold inside a block reads 4 to 6 ps worse in flat
+timing at the top level than in the block alone. Hold is repaired
+to 15 ps after the tree and again on the global-route wires, because the
+detailed route took about 7 ps of it (run r09: +3.9 ps at FF after global
+route, -2.1 ps extracted). The engineering change on the routed block then
+mends what is left to 6 ps by threshold-voltage swaps. The macro inputs
+need 50 ps of hold at every corner, which the same repair covers with delay
+cells.
+
 5 Test
 ======
 
@@ -189,28 +202,36 @@ a blockage over it.
 6.1 Outline
 -----------
 
-The outline is sized so that the cells, counted with scan flops, and the
-macros fill 54% of the L core after synthesis. The sizes follow in the
-table below, from the synthesis at 16 lanes of run r05.
+The outline was frozen with the RTL and is fixed in the floorplan script.
+It was sized so that the cells, counted with scan flops, and the macros fill
+54% of the L core after synthesis, with H held at 181.98 um and W solved
+from the core area. The figures below are those of the synthesis of run r09,
+from which the frozen outline was derived.
 
 =============================  ============  ====================================
 Quantity                       Value         Source
 =============================  ============  ====================================
 Macro area                     8,467 um2     20 x 8.36 x 42.0 + 4 x 16.72 x 21.6
-Cell area with scan flops      11,535 um2    Synthesis, flops at SDFHx1 size
-L core at 54%                  37,131 um2    (8,467 + 11,535) / 0.54, on the grid
+Cell area with scan flops      11,611 um2    Synthesis, flops at SDFHx1 size
+Core margin                    1.08 um       Four rows
+W                              255.744 um    Solved from the core area, rounded
+                                             up to eight sites
 H                              181.98 um     Fixed, see below
-W                              254.88 um     Solved from the core area
-Notch                          101.95 x      0.4 W by 0.45 H, rounded to the site
-                               81.54 um      and row grid
-Die area                       38,070 um2    L outline
+Notch                          102.276 x     0.4 W by 0.45 H, rounded to the site
+                               81.54 um      and to two rows
+Notch corner                   (153.468,     Inner corner of the L
+                               100.44) um
+Bounding box                   46,540 um2    W x H
+Die area                       38,201 um2    L outline
+L core                         37,260 um2    Starting utilization 53.9%
 =============================  ============  ====================================
 
-H is held and every change of area is taken from W. Below the notch edge, at
-0.55 H = 100.44 um, the prediction array needs its input strip (8 um), two
-rows of 42 um macros and their halos, 96 um in all, so H may not fall below
-176 um. The notch edge, 102 um long, holds a row of five prediction macros
-(about 72 um with their channels).
+H is held and the area was taken from W. Below the notch edge, at 0.55 H =
+100.44 um, the prediction array needs its input strip (8 um), two rows of
+42 um macros and their halos, 96 um in all, so H may not fall below 176 um.
+The notch edge, 102 um long, holds a row of five prediction macros (about
+72 um with their channels). The floorplan check fails on any outline other
+than the frozen one.
 
 6.2 Macros
 ----------
@@ -241,14 +262,23 @@ reset pins on the west edge, ``pred_`` on the inner horizontal edge of the
 notch, and ``res_`` on the south edge. Signal pins are on M4 and M5.
 
 Signals are routed on M1 to M7. The grid has M1 and M2 follow-pins, M5
-straps at a 5.4 um pitch, M6 straps at 10.8 um, M7 only for via stacks, and
-an M8 and M9 mesh at a 21.6 um pitch whose M9 straps are the block's supply
-pins. Each macro is joined from its M4 supply pins through M5 straps of its
+straps at a 5.4 um pitch, M6 straps at 10.8 um, M7 only for via stacks, M8
+straps 0.544 um wide at a 10.8 um pitch, and M9 straps 1.6 um wide at a
+21.6 um pitch, which are the block's supply pins. Each macro is joined from its M4 supply pins through M5 straps of its
 own, which rise through via stacks straight to the M8 mesh above the macro.
 The static drop in ``mbist`` mode, with all 24 macros at their full-rate
 power, sets this grid (run r07). With the macros fed only sideways along M6
 the drop was 7.6% on VDD, and with M5 straps at 10.8 um it was 3.0% on VSS
 at the clock buffers, against the 3% allowed.
+
+A via stack from M5 to M8 leaves pads on M6 and M7 as tall as the M8 strap
+is wide, and M6 may be at most 0.64 um across (rule M6.W.2 of the kit's
+deck). With 1.6 um M8 straps every stack broke that rule (run r09). The M8
+straps are therefore 0.544 um wide, which also keeps the pad height off the
+multiples of 64 nm that rule M6.W.3 forbids, and they stand at half the
+former pitch to keep the metal. Each connection from M5 upwards has its own
+cut pitch, so that the V5 to V8 arrays keep the deck's cut spacing (45 nm
+on V6 and V7).
 
 6.4 Routing, fill and layout
 ----------------------------

@@ -1292,6 +1292,7 @@ module gpm_tb;
       fail($sformatf("MBIST_STATUS %08h with faults in memories %06h, expected done, fail and %0d", status,
                      expected_map, first_index));
     reg_read(REG_FAILMAP, failmap);
+    $display("%t  MBIST_STATUS %08h, MBIST_FAILMAP %08h, faults in %s", $realtime, status, failmap, fault_name);
     if (failmap !== expected_map)
       fail($sformatf("MBIST_FAILMAP %08h with faults in memories %06h", failmap, expected_map));
   endtask
