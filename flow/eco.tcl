@@ -75,28 +75,28 @@ proc hold_slack {} {
 set swaps 0
 set setup_floor [expr {min(0.0, [setup_slack])}]
 for {set round 0} {$round < 20 && [hold_slack] < $hold_margin} {incr round} {
-  set paths [concat [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin \
-                       -group_path_count 200 -endpoint_path_count 1] \
-                    [find_timing_paths -path_delay min -corner slow -slack_max $hold_margin \
-                       -group_path_count 200 -endpoint_path_count 1]]
-  if {![llength $paths]} {
-    break
-  }
-  # Cells of each path are collected first, since a swap ends the paths found.
+  # Cells of each path are collected at once, because a later search or a
+  # swap frees the paths found.
   set path_cells {}
-  foreach path $paths {
-    set cells {}
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[string first / [get_full_name $pin]] < 0} {
-        continue
+  foreach corner {fast slow} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin \
+                    -group_path_count 200 -endpoint_path_count 1] {
+      set cells {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[string first / [get_full_name $pin]] < 0} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && [lsearch -exact $cells $inst] < 0} {
+          lappend cells $inst
+        }
       }
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && [lsearch -exact $cells $inst] < 0} {
-        lappend cells $inst
-      }
+      lappend path_cells $cells
     }
-    lappend path_cells $cells
+  }
+  if {![llength $path_cells]} {
+    break
   }
   set progress 0
   foreach cells $path_cells {
