@@ -213,10 +213,11 @@ pins-check: $(VIEWS_DIR)/done
 
 # The check must fail on a pin order with one port turned round.
 pins-check-test: $(VIEWS_DIR)/done
-	@sed -f tests/cases/pins_turned.sed $(VIEWS_DIR)/gpm_preselector_pins.csv > $(VIEWS_DIR)/pins_turned.csv
-	@if $(PYTHON) scripts/pins_check.py doc/interface.rst $(VIEWS_DIR)/pins_turned.csv > $(VIEWS_DIR)/pins_turned.log; then \
+	@mkdir -p $(BUILD)/pins
+	@sed -f tests/cases/pins_turned.sed $(VIEWS_DIR)/gpm_preselector_pins.csv > $(BUILD)/pins/pins_turned.csv
+	@if $(PYTHON) scripts/pins_check.py doc/interface.rst $(BUILD)/pins/pins_turned.csv > $(BUILD)/pins/pins_turned.log; then \
 	  echo "pins-check-test: check passed a turned port"; exit 1; fi
-	@grep -q 'with another direction: res_ready' $(VIEWS_DIR)/pins_turned.log \
+	@grep -q 'with another direction: res_ready' $(BUILD)/pins/pins_turned.log \
 	  || { echo "pins-check-test: check failed, but not on res_ready"; exit 1; }
 	@echo "pins-check-test: turned port rejected"
 

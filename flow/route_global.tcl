@@ -44,6 +44,26 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 set hold_before [instance_count]
 unset_dont_use [get_lib_cells HB*xp*]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 10
+
+# Input ports are timed for hold against the register nearest the clock
+# mean. After detailed routing that register's arrival stood 18 ps further
+# from the first flop of a scan chain than at global route (run r10), so
+# every input path with less than 30 ps of hold gets a delay cell in front
+# of its register, where the register has 100 ps of setup to spare.
+set port_loads {}
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -slack_max 30 \
+                -group_path_count 2000 -endpoint_path_count 1] {
+  lappend port_loads [get_full_name [get_property $path endpoint]]
+}
+set port_delay_cells 0
+foreach pin_name [lsort -unique $port_loads] {
+  if {[get_property [get_pins $pin_name] slack_max] < 100} {
+    continue
+  }
+  insert_buffer -buffer_cell HB3xp67_ASAP7_75t_$vt_main -load_pins [get_pins $pin_name] \
+    -buffer_name port_hold_$port_delay_cells -net_name port_hold_$port_delay_cells
+  incr port_delay_cells
+}
 set_dont_use [get_lib_cells HB*xp*]
 set repair_cells [expr {[instance_count] - $cells_before}]
 set hold_buffers [expr {[instance_count] - $hold_before}]
@@ -103,7 +123,7 @@ foreach layer [lsort [dict keys $clock_wire]] {
 regexp {Total wirelength: (\d+)} $route_log -> wire_length
 write_figures $report_dir/grt.txt [concat [area_figures] \
   [list overflow $overflow max_overflow_h $max_h max_overflow_v $max_v wire_length_um $wire_length] \
-  $clock_figures [list repair_cells $repair_cells hold_buffers $hold_buffers] \
+  $clock_figures [list repair_cells $repair_cells hold_buffers $hold_buffers port_delay_cells $port_delay_cells] \
   [slack_figures] \
   [list path_skew_setup_ps [sta::worst_clock_skew -setup] path_skew_hold_ps [sta::worst_clock_skew -hold]] \
   [clock_figures clk_core] [port_skew_figures clk_core]]

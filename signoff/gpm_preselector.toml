@@ -79,6 +79,26 @@ from   = ["u_core_regs.hs_rdata", "u_core_regs.hs_err"]
 reason = "response held by the core from before the acknowledge rises until the next command, and taken only with the synchronised acknowledge"
 
 # -----------------------------------------------------------------------------
+# Hand-off views, written by make views
+# -----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.csv"
+built     = "build/views/*.csv"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built     = "build/views/*.sdc"
+
+# -----------------------------------------------------------------------------
 # Structure
 # -----------------------------------------------------------------------------
 
