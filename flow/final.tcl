@@ -6,6 +6,23 @@ source [file dirname [info script]]/common.tcl
 
 read_stage 5_3_eco
 
+# A net that shares its name with an instance cannot stand beside it in a
+# Verilog netlist, so such a net takes a suffix. The global-route stage gave
+# the nets of its port delay cells their cells' names (run r11).
+set block [ord::get_db_block]
+set inst_names [dict create]
+foreach inst [$block getInsts] {
+  dict set inst_names [$inst getName] 1
+}
+set renamed 0
+foreach net [$block getNets] {
+  if {[dict exists $inst_names [$net getName]]} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed apart from instances"
+
 # The database and DEF are written ahead of any extraction, which drops the
 # router's patches.
 save_stage 6_final
