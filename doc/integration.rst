@@ -29,10 +29,8 @@ L outline             38,201 um2
 Core margin           1.08 um inside every edge, the two notch edges included
 ====================  ==========================================================
 
-The figures in this document come from run r09, the first full pass from the
-RTL to a routed database, whose sign-off is open on one DRC rule of the power
-grid. The grid has changed since (section 6), and the release run replaces
-every figure that depends on the layout.
+The figures in this document come from run r11, the release run of release
+1.0 (gpm_preselector release 1.0, section 1), unless another run is named.
 
 1.1 Ring addresses
 ------------------
@@ -132,19 +130,19 @@ must therefore deliver each clock to the instance pin earlier than to its own
 registers facing the instance, by the mean insertion delay of the block. The
 insertion delays are given in the following table, with the values that the
 hand-off SDC (``views/gpm_preselector_func.sdc``, written by ``make views``
-from the routed database) sets as clock latency. Run r09 records no insertion
-delay of the routed block, so the values are left to the release run.
+from the routed database) sets as clock latency, SS as its maximum and FF as
+its minimum. They are measured from the clock pin, with no driving cell, to
+the mean clock pin of the block's registers (run r11).
 
-============  ==============  ==============  ====================================
-Clock         SS, max (ps)    FF, min (ps)    Run
-============  ==============  ==============  ====================================
-``clk_core``  \-              \-              Release run (none recorded in r09)
-``clk_ring``  \-              \-              Release run (none recorded in r09)
-============  ==============  ==============  ====================================
+============  ===========  ===========  ===========  ==========================
+Clock         SS (ps)      TT (ps)      FF (ps)      Spread at SS (ps)
+============  ===========  ===========  ===========  ==========================
+``clk_core``  299.8        230.1        189.6        282.7 to 321.8
+``clk_ring``  71.6         55.6         46.6         67.1 to 75.6
+============  ===========  ===========  ===========  ==========================
 
 The registers behind the ``clk_core`` ports are clocked within 30 ps of the
-mean, as the specification requires. Run r09 measured 27.1 ps at SS and
-21.2 ps at FF.
+mean, as the specification requires. Run r11 measured 22.3 ps at SS, 17.7 ps at TT and 15.9 ps at FF.
 
 4 Port budgets
 ==============
@@ -184,7 +182,7 @@ hand-off timing models.
 Signal pins are 0.024 um wide and 0.4 um deep, on the routing tracks. Each
 group is spread over its span in the dictionary order of the port names,
 northwards on the west edge and eastwards on the others. The groups are given
-in the following table, with the pin centres of run r09.
+in the following table, with the pin centres of run r11.
 
 =============  =====  =====================  ==========================================  =====
 Edge           Layer  Span (um)              Ports                                       Pins
@@ -201,7 +199,46 @@ and the upper one above the gradient map. The ``pred_`` pins lie on the notch
 edge at y = 100.44 um and face motion compensation. The supply pins are on M9
 (section 6). The full pin order, with the position and layer of every pin, is
 generated from the routed database into ``views/gpm_preselector_pins.csv`` by
-``make views``.
+``make views``, and ``make pins-check`` holds it to the port table of the
+interface specification. The ports are given by bus in the following table,
+in the order of the pin order (counter-clockwise from the southwest corner),
+as ``scripts/pin_table.py`` writes it from that file. A position is the pin
+centre along its edge.
+
+==================  =========  ====  =====  =====  ======================
+Port                Direction  Pins  Edge   Layer  Position (um)
+==================  =========  ====  =====  =====  ======================
+``res_data``        output     64    south  M5     x = 67.548 to 149.148
+``res_ready``       input      1     south  M5     x = 150.444
+``res_valid``       output     1     south  M5     x = 151.740
+``pred_valid``      input      1     notch  M5     x = 254.364
+``pred_tag``        input      9     notch  M5     x = 249.084 to 253.788
+``pred_ready``      output     1     notch  M5     x = 248.508
+``pred_data``       input      160   notch  M5     x = 154.860 to 247.932
+``test_mode``       input      1     west   M4     y = 180.780
+``scan_out``        output     16    west   M4     y = 177.324 to 180.588
+``scan_in``         input      16    west   M4     y = 173.916 to 177.132
+``scan_en``         input      1     west   M4     y = 173.676
+``rst_ring_n``      input      1     west   M4     y = 173.484
+``ring_out_valid``  output     1     west   M4     y = 173.244
+``ring_out_ready``  input      1     west   M4     y = 173.052
+``ring_out_data``   output     8     west   M4     y = 171.324 to 172.812
+``ring_node_id``    input      4     west   M4     y = 170.460 to 171.084
+``ring_in_valid``   input      1     west   M4     y = 170.220
+``ring_in_ready``   output     1     west   M4     y = 170.028
+``ring_in_data``    input      8     west   M4     y = 168.300 to 169.788
+``cu_valid``        input      1     west   M4     y = 168.060
+``cu_ready``        output     1     west   M4     y = 167.868
+``cu_data``         input      24    west   M4     y = 162.684 to 167.628
+``clk_ring``        input      1     west   M4     y = 162.492
+``src_valid``       input      1     west   M4     y = 113.052
+``src_tag``         input      1     west   M4     y = 112.956
+``src_ready``       output     1     west   M4     y = 112.812
+``src_data``        input      160   west   M4     y = 91.452 to 112.668
+``rst_core_n``      input      1     west   M4     y = 91.356
+``clk_core``        input      1     west   M4     y = 91.212
+==================  =========  ====  =====  =====  ======================
+
 
 6 Power grid
 ============
@@ -217,7 +254,7 @@ the west core edge, and the ``VDD`` strap 3.2 um east of it at
 x = 6.28 + 21.6 k um. The seven pairs west of the notch run from
 y = 1.071 um to 180.909 um, and the five pairs under the notch stop at
 y = 99.44 um, 1 um short of the notch edge. These positions are those of the
-layout of run r09, and the M9 settings of the grid have not changed since.
+layout of run r11.
 
 The top level joins the block only on M9, as follows.
 
@@ -275,7 +312,7 @@ The start waits until the instance has finished its accepted work, and
 ``src_ready``, ``cu_ready`` and ``pred_ready`` stay low while BIST runs. On an
 idle instance the specification allows 8,000 ``clk_core`` cycles from the
 start write to a status read that shows done. The testbench took 2,789 cycles
-in run r09 (about 2.63 us), from the first byte of the start write to the end
+in run r11 (about 2.63 us), from the first byte of the start write to the end
 of the read that showed done, with reads sent back to back. The four
 instances have controllers of their own and can run at the same time.
 
@@ -303,11 +340,11 @@ Within a group of five, macro ``m`` holds bits ``32*m +: 32`` of the data word.
 The block has 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``,
 stitched by placement. Chains 0 to 14 hold the ``clk_core`` flops and chain
 15 the ``clk_ring`` flops. The chains exist only in the netlist from layout,
-since the RTL ties ``scan_out`` low. The chains of run r09 are given in the
+since the RTL ties ``scan_out`` low. The chains of run r11 are given in the
 following table.
 
 =========  ============  ================  =================
-Chain      Clock         Flops (run r09)   Output polarity
+Chain      Clock         Flops (run r11)   Output polarity
 =========  ============  ================  =================
 0 to 13    ``clk_core``  785 each          Inverted
 14         ``clk_core``  772               True
@@ -328,7 +365,7 @@ shift         1              1            10 ns, 10 ns                    Held h
 ============  =============  ===========  ==============================  =========================
 
 ``scan_en`` is also the test enable of the coarse clock gates, so every flop
-is clocked during shift. The scan check of run r09 simulated shift alone on
+is clocked during shift. The scan check of run r11 simulated shift alone on
 the final netlist, and all 16 chains shifted their length with the polarity
 above. Capture and the reset path in ``test_mode`` were not simulated.
 
@@ -343,20 +380,24 @@ All figures rest on the typical-only SRAM view, and the mbist figures also on
 estimated activity, so all of them are estimates.
 
 =====  =========  ======================  ==================================  ====================
-Mode   Power      Drop in the block       Left to the top (0.70 V supply)     Source, run r09
+Mode   Power      Drop in the block       Left to the top (0.70 V supply)     Source, run r11
 =====  =========  ======================  ==================================  ====================
-func   148.2 mW   1.87%, worst rail       1.13% (7.9 mV)                      Sign-off power, ir
-mbist  80.8 mW    1.51% VDD, 1.87% VSS    1.49% VDD, 1.13% VSS                Own check at TT
+func   148.3 mW   1.57% VDD, 2.13% VSS    1.43% VDD, 0.87% VSS (6.1 mV)       Sign-off power, ir
+mbist  80.9 mW    0.90% VDD, 2.24% VSS    2.10% VDD, 0.76% VSS                Own check at TT
 =====  =========  ======================  ==================================  ====================
+
+In both modes the worst drop lies on VSS in the strip of ``pred_`` input
+registers and clock buffers under the notch edge, near (224.5, 94.5) um,
+where the five M9 pairs under the notch end. The picture of the mbist drop
+on M1 is ``runs/r11_ir_mbist_vss.png``.
 
 The func figure is high by about 72 mW. Sign-off adds the specified full-rate
 macro power (1.5 mW for each ``fakeram7_256x32``, 2.0 mW for each
-``fakeram7_128x64``, 38 mW in all) to the power that the macros' Liberty
-already gives. One instance at full rate therefore draws about 76 mW in func
-(estimate), and the drop computed from 148.2 mW is high for the same reason.
+``fakeram7_128x64``, 38 mW in all) to the 71.6 mW that the macros' Liberty
+already gives. One instance at full rate therefore draws about 77 mW in func
+(estimate), and the drop computed from 148.3 mW is high for the same reason.
 The func power is taken on the workload of the testbench.
 
 The top's grid must hold its drop from the bumps to the M9 pins of each
-instance within 1.13% of the supply on both rails. These figures come from
-run r09, whose grid had M8 straps 1.6 um wide at a 21.6 um pitch, and the
-release run on the grid of section 6 replaces them.
+instance within 0.76% of the supply on VSS and 1.43% on VDD, the smaller
+shares of the two modes.

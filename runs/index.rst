@@ -31,9 +31,12 @@ r06  10:31  Global route  +2.8      0         +3.0    0         \-   12,512     
 r07  12:35  Grid          \-        \-        \-      \-        \-   \-          r07_grid
 r08  13:45  Routed        +14.1     0         -10.6   0         158  12,484      r08_first_route
 r09  16:38  Routed, ECO   +27.2     0         +1.1    0         166  12,553      r09_first_full_pass
+r10  19:25  Sign-off      +23.0     0         +3.7    0         0    12,746      r10_grid_and_hold
+r11  21:43  Release       +22.8     0         +6.5    0         0    12,761      r11_release
 ===  =====  ============  ========  ========  ======  ========  ===  ==========  ===========================
 
 All runs are of 21 December 2026 on the full-size design at 943 ps with
 ``LANES`` = 16. Run r05 is the continuous-integration run of commit 67e3b36
-on a clean checkout. Run r09 is the first full pass, whose timing and DRC
-in the table are sign-off's, and the layout that the README cites.
+on a clean checkout. From run r09 on, timing and DRC in the table are
+sign-off's. Run r11 is the release run of release 1.0, and its layout is
+the one that the README shows.

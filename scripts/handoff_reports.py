@@ -97,7 +97,7 @@ for line in mbist_log.splitlines():
     if re.match(r"^(FIGURE|PASS|FAIL|worst|activity|database)", line):
         lines.append("  " + line)
 ir = lines
-picture = os.path.join(args.figures, "ir_mbist_VSS.png")
+picture = os.path.join(args.figures, "ir_mbist_VSS_6_final.png")
 
 # ------------------------------------------------------------------------------
 # MBIST

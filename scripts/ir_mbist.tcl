@@ -150,7 +150,8 @@ foreach net {VDD VSS} {
 # ------------------------------------------------------------------------------
 
 # The drop of the last net analysed, on M1, where the cells take their
-# supply. Every metal and cut layer is hidden so that the heat map shows.
+# supply, named after the database so that a failing case keeps its own.
+# Every metal and cut layer is hidden so that the heat map shows.
 set ::env(QT_QPA_PLATFORM) offscreen
 set picture_options {}
 foreach layer [[ord::get_db_tech] getLayers] {
@@ -162,7 +163,7 @@ if {[catch {
   gui::set_heatmap IRDrop Layer M1
   gui::set_heatmap IRDrop ShowLegend 1
   save_image -resolution 0.2 {*}$picture_options -display_option [list "Heat Maps/IR Drop" true] \
-    $out_dir/ir_mbist_VSS.png
+    $out_dir/ir_mbist_VSS_[file rootname [file tail $database]].png
 } message]} {
   puts "no picture of the drop: $message"
 }

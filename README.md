@@ -7,73 +7,99 @@ pair of inter candidates in both orders. It is one flat ASAP7 block at
 1.06 GHz (943 ps) with 24 SRAM macros, memory BIST and 16 scan chains, on an
 L-shaped outline whose northeast corner belongs to motion compensation.
 
-![Routed block, run r09](runs/r09_final.png)
+The block is signed off. Release 1.0 (gpm_preselector release 1.0, under `doc/`) is the routed block
+of run r11, built from a clean checkout with an empty build folder, whose
+`make signoff` ended in SIGNOFF PASS with 29 checks passed, 5 not
+applicable and every own check passing. `signoff run --release` on the
+same build also gave SIGNOFF PASS, with 30 checks passed.
 
-The block is not signed off. The first full pass (run r09) took it from the
-RTL to a routed database and GDS, and through every sign-off check in all
-three modes at SS, TT and FF. The verdict is SIGNOFF OPEN: 27 checks pass,
-setup and hold among them, and drc stays open on one rule, on the M6 pads
-of the grid's via stacks, which stands in `signoff/pending` with its
-figure.
+![Routed block, run r11](runs/r11_final.png)
 
-The RTL is frozen as of this pass. An RTL change now needs a reason from a
-report, a review or a failing test. The outline that the 54% starting
-utilization set, from the synthesis of run r09, is W = 255.744 um by
+The RTL and the outline are frozen. The outline is W = 255.744 um by
 H = 181.98 um (bounding box 46,540 um2), with the northeast notch of
 102.276 um by 81.54 um taken out, so that the L-shaped die covers
-38,201 um2 and its core 37,260 um2.
+38,201 um2 and its core 37,260 um2. The floorplan script holds it, and the
+floorplan check fails on any other.
 
 ## Targets and results
 
-Each figure names the run that measured it. Run r09 is the first full pass,
-with the flow scripts of commit 5518f77; its sign-off figures come from
-`signoff run signoff/gpm_preselector.toml` on that layout, and the others
-from the project's own checks of `make signoff`.
+Each figure in the following table is from run r11, the release run, on
+commit 8bc07f3. Sign-off figures come from `signoff run
+signoff/gpm_preselector.toml --record` within `make signoff`, the others
+from the project's own checks of the same run.
 
-| Target | Specified | Measured | Run |
+| Target | Specified | Measured | Check |
 |---|---|---|---|
-| Three CU depths of a CTU | at most 8,192 cycles | 7,680 | r09, bench `workload` |
-| One 64x64 CU with its pair load | at most 2,560 cycles | 2,560 | r09, bench `cu64` |
-| MBIST session, start to done | at most 8,000 cycles | 2,789 | r09, bench `bist_pass` |
-| Rank latency after the last vote | at most 12 cycles | 11 | r09, `make rank-latency` |
-| Setup at 943 ps, func and mbist | slack at least 0 at SS, TT, FF | +27.2 ps at SS (shift +588 ps) | r09, sign-off slack |
-| Hold, every mode | slack at least 0 at SS, TT, FF | +8.6 ps SS, +5.1 ps TT, +1.1 ps FF | r09, sign-off slack |
-| Port registers near the clock mean | within 30 ps | 27.1 ps | r09, sign-off clocks |
-| Static IR drop, func | at most 3% per rail | 1.87% (13.1 mV) at 148 mW | r09, sign-off ir |
-| DRC, beyond a stock block's rules | none | 166 markers of M6.W.2 in 99 of 494 windows | r09, sign-off drc |
-| LVS, routing | clean | clean, no router marker | r09, sign-off lvs and routing |
-| SLVT share of cells | at most 32% | 16.0% | r09, `make figures-check` |
-| Static IR drop, mbist | at most 3% per rail | 1.51% VDD, 1.87% VSS at 80.8 mW (estimate) | r09, `make figures-check` |
-| Scan chains | 16 of at most 800 flops | 16, longest 785, all shift | r09, `make scan-check` |
-| Control outputs after reset | never unknown | 0 unknown | r09, `make xprop` |
-| Starting utilization of the L core | 54% | 53.9% at sizing, 56.4% routed | r09, `make figures-check` |
-| Cells | about 50,000, at most 100,000 | 87,755 routed (87,367 synthesised) | r09 |
-| Bench coverage | 90% lines and branches | 99.2% lines, 99.0% branches | r09, sign-off coverage |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, 18 of 20 | r09, sign-off mutants |
+| Three CU depths of a CTU | at most 8,192 cycles | 7,680 | bench `workload` |
+| One 64x64 CU with its pair load | at most 2,560 cycles | 2,560 | bench `cu64` |
+| MBIST session, start to done | at most 8,000 cycles | 2,789 | bench `bist_pass` |
+| Rank latency after the last vote | at most 12 cycles | 11 | `make rank-latency` |
+| Setup at 943 ps, func and mbist | slack at least 0 at SS, TT, FF | +22.8 ps at SS, +148.3 ps TT, +214.6 ps FF (shift +582.9 ps at SS) | sign-off slack |
+| Hold, every mode | at least +5 ps at SS and FF | +24.2 ps SS, +16.8 ps TT, +6.5 ps FF, the same in func, shift and mbist | sign-off slack |
+| Port registers near the clock mean | within 30 ps | 22.3 ps at SS, 15.9 ps at FF | sign-off clocks |
+| Clock slew at the registers | at most 60 ps | 45 ps | sign-off clocks |
+| Static IR drop, func | at most 3% per rail | 1.57% VDD, 2.13% VSS (14.9 mV) at 148.3 mW, see below | sign-off ir |
+| Static IR drop, mbist | at most 3% per rail | 0.90% VDD, 2.24% VSS at 80.9 mW (estimate) | `make figures-check` |
+| DRC, beyond a stock block's rules | none | 0 in 99 of 494 windows (33,947 markers of 16 stock rules not judged) | sign-off drc |
+| LVS, routing | clean | clean, no router marker | sign-off lvs and routing |
+| Outline | 46,539 to 46,541 um2 bounding box | 46,540.3 um2 | sign-off goals |
+| SLVT share of cells | at most 32% | 15.6% | `make figures-check` |
+| Scan chains | 16 of at most 800 flops | 16, longest 785, all shift | `make scan-check` |
+| Control outputs after reset | never unknown | 0 unknown | `make xprop` |
+| Starting utilization of the L core | 54% | 53.9% at sizing, 57.0% routed | `make figures-check` |
+| Cells | about 50,000, at most 100,000 | 89,819 routed (87,367 synthesised) | sign-off size, flow |
+| Bench coverage | 90% lines and branches | 99.2% lines, 99.0% branches | sign-off coverage |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, 18 of 20 | sign-off mutants |
+| Hand-off views equal the rebuilt ones | equal, Liberty within 1% | 8 of 8 equal | sign-off rebuilt |
+| Pin order against the port table | agrees | 488 pins agree | `make pins-check` |
+
+The hold target of +5 ps is the block's own margin for flat timing at the
+top level (gpm_preselector specification, section 4.2); the specification asks for 0.
+
+## Hand-off
+
+`make views` writes the hand-off views from the final database, one
+OpenROAD session for each corner, into `build/views`. The views that the
+top level reads are committed under `views/`, and sign-off's rebuilt check
+holds them equal to the ones that the release run built.
+
+| View | Committed | Built only |
+|---|---|---|
+| Abstract, with the notch open on every layer | `gpm_preselector.lef` | |
+| Timing models at SS, TT and FF, without driving cells | `gpm_preselector_{ss,tt,ff}.lib` | |
+| Pin order with edge, layer and position | `gpm_preselector_pins.csv` | |
+| Hand-off SDC of each mode, with the clock insertion to balance to | `gpm_preselector_{func,shift,mbist}.sdc` | |
+| GDS, DEF, netlist, netlist with supply pins | | `gpm_preselector.{gds,def,v}`, `gpm_preselector_pg.v` |
+| SPEF at SS, TT and FF | | `gpm_preselector_{ss,tt,ff}.spef` |
+
+The integration notes (gpm_preselector integration) and the release
+document are under `doc/`, and the timing, IR and MBIST excerpts of the
+release run in `runs/r11_timing.txt`, `runs/r11_ir.txt` and `runs/r11_mbist.txt`.
 
 ## Layout of the repository
 
 | Path | Contents |
 |---|---|
-| `doc/` | Specification (`plan.rst`), interface (`interface.rst`), design review (`design_review.rst`) |
+| `doc/` | Specification (`plan.rst`), interface (`interface.rst`), design review (`design_review.rst`), integration notes (`integration.rst`), release (`release.rst`) |
 | `rtl/` | SystemVerilog, one module per file; `design.json` lists them |
 | `sim/` | Simulation models of the two SRAM macros and the clock-gate cell |
 | `model/` | Reference model of the arithmetic and the cycle budget |
 | `tb/` | Top-level testbench and unit testbenches |
-| `tests/` | Vector sets written by `tests/gen_cases.py`, and test inputs of the flow checks |
+| `tests/` | Vector sets written by `tests/gen_cases.py`, and failing inputs of the project's own checks |
 | `constraints/` | SDC by mode: `func.sdc`, `shift.sdc`, `mbist.sdc` |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, and `flow.mk` |
-| `scripts/` | The project's own checks: floorplan, scan shift, SLVT share, utilization, IR drop in mbist, rank latency |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, the hand-off views, and `flow.mk` |
+| `scripts/` | The project's own checks (floorplan, scan shift, SLVT share, utilization, IR drop in mbist, rank latency, pin order) and the report excerpts |
 | `signoff/` | Sign-off configuration, locked limits and the pending list |
-| `runs/` | Run table and run records |
+| `views/` | Hand-off views, written by `make views` |
+| `runs/` | Run table, run records and report excerpts |
 
 ## Tools
 
 The project needs Yosys (with `read_slang`), OpenROAD with OpenSTA,
-Verilator, Icarus Verilog, KLayout, Python 3, GNU make and the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME/platforms/asap7`. The installed
-`signoff` command is the project's sign-off; only its SIGNOFF PASS signs the
-block off.
+Verilator, Icarus Verilog, KLayout, Python 3, Tcl (`tclsh`), GNU make and
+the ASAP7 platform of OpenROAD-flow-scripts under
+`$FLOW_HOME/platforms/asap7`. The installed `signoff` command is the
+project's sign-off; only its SIGNOFF PASS signs the block off.
 
 ## Test command
 
@@ -86,31 +112,52 @@ their generator's output, runs the rank testbench and the rank-latency and
 four-state checks with their failing cases, runs
 `signoff run signoff/gpm_preselector.toml --only lock,design,bench,coverage,mutants`
 beside the flow through legal placement with the floorplan check and its
-failing case, and then `signoff run --early` on the placed database.
+failing cases, and then `signoff run --early` on the placed database.
 
 `make signoff` rebuilds the flow from a clean checkout to GDS (`make gds
-final`), runs every sign-off check, and then the project's own checks, each
-beside its failing case: `scan-check`, `figures-check` (SLVT share,
-utilization, IR drop in mbist), `xprop` and `rank-latency`. It takes about
-two hours on 15 cores: the flow 80 minutes, of which detailed routing takes
-40 minutes and 31 GB, the sign-off run 30 minutes and the own checks 10.
-`make unit` runs every unit testbench.
+final views`), runs every sign-off check with `--record`, and then the
+project's own checks, each beside its failing case: `scan-check`,
+`figures-check` (SLVT share, utilization, IR drop in mbist), `xprop`,
+`rank-latency` and `pins-check`. It took 104 minutes on 15 cores in run r11: the flow 63 minutes, of which
+detailed routing took 33 minutes and 31.9 GB, the views 10 minutes, the
+sign-off run 22 minutes and the own checks 9. `make unit` runs every unit
+testbench.
+
+## Checks that do not apply
+
+Five sign-off checks have nothing to judge in this block, and read N/A with
+the command's own reason:
+
+| Check | Reason given by the command |
+|---|---|
+| antenna | the kit has no antenna rules |
+| frozen | the configuration freezes nothing (no ECO configuration exists; the block is not changed after its frozen layout) |
+| levels | no macro is a hardened block with a gds and no netlist (the block is flat) |
+| faults | no `[[fault]]` is listed for this run |
+| record | with `--record`, the run writes its figures to `runs/signoff.csv` instead of comparing them |
+
+The rebuilt check, N/A before the hand-off views existed, now compares them.
+
+## Power of the macros
+
+Sign-off's power check adds the specified full-rate power of the macros
+(1.5 mW for each `fakeram7_256x32` and 2.0 mW for each `fakeram7_128x64`,
+38.0 mW for the 24) to the power that their Liberty view already gives.
+That view gives each macro 1.345 pJ on each clock edge, 2.85 mW at
+1.06 GHz, and 0.13 mW of leakage, 2.98 mW a macro and 71.6 mW for the 24.
+In run r11 the check counts 109.7 mW in the macros, 71.6 + 38.0, of
+148.3 mW in all. Where the specified figures are the macros' whole
+power, the total and the func drop computed from it are high by the
+71.6 mW of the Liberty view. The drop still meets its limit, so this is a
+note and not a pending row. The own check in mbist mode counts the
+specified power alone and leaves the Liberty power of the macros out.
 
 ## Open items
 
-What is not met stands in `signoff/pending` with its figure. The model's
-self-test lists 156 straight-edge cases that the two-sample gradient grid
-cannot rank, each of a known kind; the rest of its checks pass.
-
-The sign-off verdict of run r09 is SIGNOFF OPEN: 27 checks pass and drc
-is open on rule M6.W.2. The via stacks from the M5 straps to the 1.6 um M8
-straps leave M6 pads taller than the rule's 640 nm. Narrower M8 straps at a
-finer pitch are the fix, for the next pass.
-
-Sign-off's power of 148 mW counts 110 mW in the macros, since the
-specified full-rate macro power is added to the power that their Liberty
-already gives. The figure, and the drop computed from it, are high by
-about 72 mW for that reason; the drop still meets its limit.
+The model's self-test lists 156 straight-edge cases that the two-sample
+gradient grid cannot rank, each of a known kind, and the row
+`model_known_limits` in `signoff/pending` keeps them; the rest of its
+checks pass. No sign-off check is open.
 
 Three mutants survive the top-level bench, since none changes a port. The
 unit testbenches catch all three: `refine_tb` sees the refine clock run
@@ -118,7 +165,22 @@ while idle when the test enable of its clock gate is tied high, `mbist_tb`
 counts extra BIST reads of the source memories when `src_bist_ce` resets
 high, and `vote_tb` sees the late CU row of `vote.sv` (`cu_y4`).
 
+The rtl check compares the RTL with the netlist with `scan_en` at 0 and
+leaves the scan outputs out. 226 of its 39,354 compare points rest on
+20,000 random cycles, not on a proof.
+
+The DRC deck runs on 99 of the die's 494 windows of 10 um. The grid, the
+one structure that broke a rule in r09, was checked whole against the
+kit's deck before run r10 (run record r10).
+
 The own checks stand in for what the command does not measure, as the
 specification asks. The scan check is a zero-delay simulation of shift
 alone; capture and the test-mode reset path are not simulated. The IR check
-in mbist mode rests on estimated activity and the typical macro model.
+in mbist mode rests on estimated activity and the typical macro model. The
+MBIST session on the final netlist is sign-off's zero-delay gate-level
+simulation; the mbist mode of the timing checks closes it at full
+`clk_core`.
+
+In run r11 the views were committed between `make gds final views` and
+`make signoff` in the same checkout, and the net rename of the final stage
+was added during the run; the release document, section 1, gives the order.
