@@ -118,10 +118,10 @@ failing cases, and then `signoff run --early` on the placed database.
 final views`), runs every sign-off check with `--record`, and then the
 project's own checks, each beside its failing case: `scan-check`,
 `figures-check` (SLVT share, utilization, IR drop in mbist), `xprop`,
-`rank-latency` and `pins-check`. It took 104 minutes on 15 cores in run r11: the flow 63 minutes, of which
-detailed routing took 33 minutes and 31.9 GB, the views 10 minutes, the
-sign-off run 22 minutes and the own checks 9. `make unit` runs every unit
-testbench.
+`rank-latency` and `pins-check`. It took 104 minutes on 15 cores in run
+r11: the flow 63 minutes, of which detailed routing took 33 minutes and
+31.9 GB, the views 10 minutes, the sign-off run 22 minutes and the own
+checks 9. `make unit` runs every unit testbench.
 
 ## Checks that do not apply
 
