@@ -389,10 +389,19 @@ included.
 The router rips up neighbouring wires and clock trunks when it routes nets
 on a routed database, whatever their wire type. The changed nets are
 therefore routed in a scratch session read from the edited DEF, in which
-every other net with wires is held as fixed special wiring of its own
-shapes. The scratch session starts from DEF because the same conversion on
-a database read from ``.odb`` crashes. The changed nets are routed on M2 to
-M4, global and then detailed. Their wires are then rebuilt in the edited
+the wires of every other net become placement obstructions of the same
+rectangles (each via as its metal and cut boxes) and the net is marked
+special, so that neither router takes it up. Obstructions and not special
+wiring hold the other nets, because the router checks the corner spacing of
+its wires against obstructions but not against the special wiring of a
+signal net (run r14: 30 corner-spacing markers at sign-off with special
+wiring, run r15: none with obstructions). An obstruction rectangle stands
+alone, so a via box inside a held wire shows corners that the wire does not
+have, and the router keeps its wires from those too: the rule is kept with
+a little margin, never broken. The scratch session starts from DEF because
+the same conversion on a database read from ``.odb`` crashes. The changed
+nets are routed on M2 to M4, global and then detailed, round the keep-outs
+of a committed list (below). Their wires are then rebuilt in the edited
 database, so every other object keeps the state of the release. A database
 read back from a spliced DEF is not used, because the timing models written
 from it moved the clock tree arcs and the clock latency of the hand-off
@@ -415,7 +424,8 @@ Edit    A spare of the plan is missing or in use, a spare lies more than
         40 um from its loads, or a register or net traced from the release
         is missing or driven by another kind of cell
 Route   A changed net is missing or still wired, a net with two or more
-        pins is left unrouted, or a router marker remains
+        pins is left unrouted, a router marker remains, or the keep-out
+        list is missing or has an unread line
 Splice  A changed net has other pins after routing, or any other net
         carries routed wiring in the scratch session
 Final   Against the release DEF, a cell (fill included) is added, removed,
@@ -423,11 +433,15 @@ Final   Against the release DEF, a cell (fill included) is added, removed,
         or a changed net differs from its scratch routing
 ======  ====================================================================
 
-The router checks no corner spacing against special wiring, so a corner of
-a changed net can come closer than 20 nm to a held wire. After the stage,
-``make eco-markers`` runs the router's own check in the window of the
-change, with every net regular wiring again, and fails on any marker that
-release 1.1 does not have there.
+After the stage, ``make eco-markers`` runs the router's own check in the
+window of the change, with every net regular wiring again, and fails on any
+marker that release 1.1 does not have there. The router's last pass can
+leave a few such places after a report of 0 markers (run r15). ``make
+eco-keepouts`` writes each of them, 10 nm wider on every side, to the
+committed keep-out list ``eco/release_1_2_keepouts.csv``, and the next
+route starts with an obstruction on its layer there. Like the spare plan,
+the list is written once and committed, so that every rebuild routes the
+same way.
 
 The change keeps at least 6 ps of hold at SS and FF in every mode, which
 covers what flat timing at the top level costs (section 4.2). A

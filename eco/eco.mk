@@ -19,11 +19,13 @@ ECO_COPIED       = rtl tb model sim tests design.json
 ECO_COPIED_FILES = $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' -not -name '*.pyc' | LC_ALL=C sort)
 ECO_RTL          = $(shell $(PYTHON3) -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
 ECO_PLAN        ?= eco/release_1_2_spares.csv
+ECO_KEEPOUTS    ?= eco/release_1_2_keepouts.csv
 ECO_SCRIPTS      = flow/eco_edit.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_final.tcl \
                    flow/eco_def.py flow/eco_check.py
 # The change is routed beside the sign-off of release 1.1, on 6 threads.
 ECO_THREADS     ?= 6
-ECO_ENV          = FLOW_DIR=$(ECO_FLOW) ECO_BASE=$(ECO_BASE) ECO_PLAN=$(ECO_PLAN) FLOW_THREADS=$(ECO_THREADS) \
+ECO_ENV          = FLOW_DIR=$(ECO_FLOW) ECO_BASE=$(ECO_BASE) ECO_PLAN=$(ECO_PLAN) ECO_KEEPOUTS=$(ECO_KEEPOUTS) \
+                   FLOW_THREADS=$(ECO_THREADS) \
                    FLOW_ROUTE_THREADS=$(ECO_THREADS)
 
 .PHONY: eco-inputs eco-src eco-synth eco eco-report eco-gds eco-views eco-views-commit eco-ci \
@@ -55,7 +57,7 @@ $(ECO_STAMP)/synth: $(ECO_SRC)/design.json eco-inputs
 
 # The last step compares the result with the DEF of release 1.1.
 $(ECO_STAMP)/eco: $(ECO_BASE) eco-inputs
-	$(call eco_stamp,eco,$(ECO_SCRIPTS) $(FLOW_LATE_INPUTS) $(ECO_PLAN) \
+	$(call eco_stamp,eco,$(ECO_SCRIPTS) $(FLOW_LATE_INPUTS) $(ECO_PLAN) $(ECO_KEEPOUTS) \
 	  $(ECO_BASE) $(basename $(ECO_BASE)).def,$(ECO_THREADS))
 
 $(ECO_STAMP)/gds: $(ECO_STAMP)/eco eco-inputs
@@ -260,8 +262,15 @@ eco-check-test: $(ECO_DB)
 
 # The router's own check in the window of the change, against the markers
 # that release 1.1 has there, on the database where every net is regular
-# wiring again. The scratch router does not see corner spacing to the held
-# wires, so this check fails on run r14's database (signoff/pending).
+# wiring again. It failed on run r14's database (40 new markers, the held
+# nets then special wiring) and on run r15's first route (6 new markers).
+# eco-keepouts adds the new markers of the present database to the keep-out
+# list; the next make eco routes round them.
+eco-keepouts: $(ECO_DB)
+	@$(ECO_ENV) $(OPENROAD) -no_init -no_splash -exit flow/eco_markers.tcl > $(ECO_FLOW)/logs/eco_markers.log 2>&1 \
+	  || { tail -20 $(ECO_FLOW)/logs/eco_markers.log; exit 1; }
+	@FLOW_DIR=$(ECO_FLOW) $(PYTHON3) flow/eco_check.py --markers --keepouts $(ECO_KEEPOUTS) || true
+
 eco-markers: $(ECO_DB)
 	@$(ECO_ENV) $(OPENROAD) -no_init -no_splash -exit flow/eco_markers.tcl > $(ECO_FLOW)/logs/eco_markers.log 2>&1 \
 	  || { tail -20 $(ECO_FLOW)/logs/eco_markers.log; exit 1; }

@@ -4,9 +4,14 @@
 
 # The router rips up neighbours and clock trunks of any net that it routes on
 # a routed database, whatever their wire type. In this scratch session every
-# other net becomes special wiring of its own shapes, which the router keeps
-# as fixed metal, and only the changed nets are left to route. The session
-# starts from DEF, since the conversion on a database read from .odb crashes.
+# other net's wiring becomes placement obstructions of the same rectangles
+# (each via as its metal and cut boxes), the net itself is marked special so
+# that neither router takes it up, and only the changed nets are left to
+# route. Obstructions, not special wiring: the router checks the corner
+# spacing of its wires against obstructions, but not against special wiring
+# of signal nets (run r14: 30 corner-spacing markers at sign-off, none in the
+# router's own report). The session starts from DEF, since the conversion on
+# a database read from .odb crashes.
 
 source [file dirname [info script]]/common.tcl
 
@@ -34,9 +39,12 @@ foreach line [split [read $handle] \n] {
 close $handle
 
 # ------------------------------------------------------------------------------
-# Held nets as fixed special wiring
+# Held nets as obstructions
 # ------------------------------------------------------------------------------
 
+# Each rectangle stands alone, so a via box inside a wire shows corners that
+# the merged wire does not have; the router then keeps its wires a little
+# further from held metal than the rules need, never nearer.
 set held 0
 set shapes 0
 set iterator [odb::dbWirePathItr]
@@ -49,7 +57,6 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    set swire [odb::dbSWire_create $net FIXED]
     odb::dbWirePathItr_begin $iterator $wire
     while {[odb::dbWirePathItr_getNextPath $iterator $path]} {
       while {[odb::dbWirePathItr_getNextShape $iterator $shape]} {
@@ -60,12 +67,18 @@ foreach net [$block getNets] {
           if {$via eq "NULL"} {
             set via [odb::dbShape_getVia $box]
           }
-          odb::dbSBox_create $swire $via $x $y NONE
+          foreach via_box [$via getBoxes] {
+            odb::dbObstruction_create $block [$via_box getTechLayer] \
+              [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
+              [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]
+            incr shapes
+          }
         } else {
-          odb::dbSBox_create $swire [odb::dbShape_getTechLayer $box] [odb::dbShape_xMin $box] \
-            [odb::dbShape_yMin $box] [odb::dbShape_xMax $box] [odb::dbShape_yMax $box] NONE
+          odb::dbObstruction_create $block [odb::dbShape_getTechLayer $box] \
+            [odb::dbShape_xMin $box] [odb::dbShape_yMin $box] \
+            [odb::dbShape_xMax $box] [odb::dbShape_yMax $box]
+          incr shapes
         }
-        incr shapes
       }
     }
     odb::dbWire_destroy $wire
@@ -73,7 +86,7 @@ foreach net [$block getNets] {
   $net setSpecial
   incr held
 }
-puts "eco_route: $held nets held as $shapes fixed shapes, [dict size $changed] nets to route"
+puts "eco_route: $held nets held as $shapes obstructions, [dict size $changed] nets to route"
 
 foreach name [dict keys $changed] {
   set net [$block findNet $name]
@@ -89,9 +102,42 @@ foreach name [dict keys $changed] {
 # Route
 # ------------------------------------------------------------------------------
 
-# The router checks no corner spacing against special wiring, so a corner
-# of a changed net can come too close to a held wire. The final database is
-# checked for that by make eco-markers.
+# ------------------------------------------------------------------------------
+# Keep-outs
+# ------------------------------------------------------------------------------
+
+# The router's last pass can leave a few places that its own checker, run on
+# the final database, still marks (run r15: two corner-spacing and four
+# end-of-line markers on changed nets after a report of 0). make eco-keepouts
+# writes each such marker, 10 nm wider on every side, to the committed
+# keep-out list, and the route starts with an obstruction on its layer there.
+set keepouts [env_or ECO_KEEPOUTS none]
+set keepout_count 0
+if {$keepouts ne "none"} {
+  if {![file exists $keepouts]} {
+    fail "keep-out list $keepouts is missing"
+  }
+  set handle [open $keepouts r]
+  foreach line [split [read $handle] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string match #* $line] || [string match layer,* $line]} {
+      continue
+    }
+    set fields [split $line ,]
+    if {[llength $fields] != 5} {
+      fail "unread keep-out line: $line"
+    }
+    lassign $fields layer_name xl yl xh yh
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      fail "keep-out on unknown layer $layer_name"
+    }
+    odb::dbObstruction_create $block $layer $xl $yl $xh $yh
+    incr keepout_count
+  }
+  close $handle
+}
+puts "eco_route: $keepout_count keep-outs"
 
 # The changed nets stay below the held masks, on M2 to the ECO's top layer.
 set top_layer [env_or ECO_TOP_LAYER M4]

@@ -38,8 +38,8 @@ for name in changed:
         fail(f"changed net {name} kept wires of release 1.1")
     routed_count += pins > 1
 
-# Every other net of the scratch session holds its wires as special wiring,
-# so none of them may carry regular wiring there.
+# Every other net of the scratch session is special, its wires turned into
+# obstructions, so none of them may carry regular wiring there.
 for name, entry in scratch_nets.items():
     if name not in changed and routed(entry):
         fail(f"net {name} was routed in the scratch session, but is not a changed net")
