@@ -492,9 +492,9 @@ masks from V5 upwards to release 1.1.
 
 Release 1.2 adds the stored bit ``credit_off`` (gpm_preselector interface
 specification, section 6.2) on 28 spares, and no cell is added or moved.
-It is built but not signed off, since its routing has corner-spacing
-markers between changed and held wires (gpm_preselector releases, section
-3), so the top level integrates release 1.1.
+It is built but not released: no release run of it has been made
+(gpm_preselector releases, section 3), so the top level integrates release
+1.1.
 The bit, its decode, its load and hold logic and its read-back into bit 1 of
 the register response take 11 cells of islands 42 and 48, beside
 ``u_core_regs``. The flop is ``spare_42_dff_1`` on ``clk_core``. The

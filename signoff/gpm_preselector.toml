@@ -138,7 +138,7 @@ committed = "views/release_1_1/gpm_preselector_spares.csv"
 built     = "build/views/gpm_preselector_spares.csv"
 
 [[rebuilt]]
-committed = "views/*.sdc"
+committed = "views/release_1_1/*.sdc"
 built     = "build/views/*.sdc"
 
 # -----------------------------------------------------------------------------

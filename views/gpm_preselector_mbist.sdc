@@ -6,7 +6,7 @@
 create_clock -name clk_core -period 943 [get_ports {clk_core}]
 set_clock_latency -max 301.0 -min 190.4 [get_clocks clk_core]
 create_clock -name clk_ring -period 10000 [get_ports {clk_ring}]
-set_clock_latency -max 73.4 -min 47.7 [get_clocks clk_ring]
+set_clock_latency -max 73.5 -min 47.7 [get_clocks clk_ring]
 set_clock_uncertainty -setup 30 [get_clocks {clk_core clk_ring}]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_ring}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
