@@ -339,48 +339,70 @@ Release 1.2 is a metal-only change of the release 1.1 masks. Bit 1 of
 runner-up one-hot of both points where ``vote_line`` registers it and so
 turns the runner-up credit of the vote off (gpm_preselector interface
 specification). It is built as an ECO on the rebuilt release 1.1 database
-(specification, section 6.6), but it is not signed off, and release 1.1
-stays the released block.
+(specification, section 6.6). No release run of it has been made, and
+release 1.1 stays the released block.
 
 3.1 State
 ---------
 
-Run r14 built the change on this session's rebuild of release 1.1, step by
-step and not as one ``make signoff``. The figures of that run are given in
-the following table against release 1.1.
+Run r14 built the change with the held nets as special wiring, and its
+sign-off failed routing and DRC on corner spacing between changed and held
+wires. Run r15 holds them as obstructions, which the router checks corner
+spacing against (run record r15). Run r15 built the change on this
+session's rebuild of release 1.1, step by step (``make eco``, ``eco-gds``,
+``eco-views``, ``eco-report``) and not as one ``make signoff``, with the
+scripts of commit 03bf878. Its figures are given in the following table
+against release 1.1.
 
 =======================================  ======================  ======================
-Figure                                   Release 1.1 (r13)       Release 1.2 (r14)
+Figure                                   Release 1.1 (r13)       Release 1.2 (r15)
 =======================================  ======================  ======================
 Cells added, moved, removed              \-                      0, 0, 0
 Spares used                              \-                      28 of 1,570
 Nets rerouted, held                      \-                      81, 92,548
 Masks that change                        \-                      M1 to M5, V1 to V4
 Setup SS, func and mbist                 +22.8 ps                +22.8 ps
-Setup SS, shift                          +546.3 ps               +444.6 ps
 Hold SS, TT, FF, every mode              +24.9, +17.0, +12.1 ps  +24.9, +17.0, +12.1 ps
 Port registers                           24.2 ps                 24.2 ps
 Static drop, func                        0.94%                   0.94%
 Static drop, mbist (own check)           0.62%, 0.76%            0.62%, 0.76%
-Power                                    148.6 mW                148.6 mW
+Rewired registers, worst setup SS        \-                      +122.4 ps
+Rewired registers, worst hold SS, FF     \-                      +132.1, +68.1 ps
+Timing models against release 1.1        \-                      at most 0.45 ps
 Bench runs                               12 pass                 12 pass
-Sign-off checks passed                   29                      29, routing and drc fail
+Sign-off checks                          SIGNOFF PASS, 29        30 pass, see below
+Router markers new in the change window  \-                      6 (own check fails)
 =======================================  ======================  ======================
 
-The shift setup of release 1.2 is that of the D input of the stored bit,
-a spare flop off the scan chains, which captures its functional path in
-shift mode too. The used spares by kind are 10 ``AND2x2``, 10 ``AO22x1``,
-3 ``NAND2x1``, 2 ``INVx4``, 1 ``INVx2``, 1 ``BUFx4`` and 1 ``DFFHQNx1``,
-listed in ``eco/release_1_2_spares.csv`` and marked in the spare map.
+The rewired-register figures are the flow's own extraction (``make
+eco-report``), and the rest of the release 1.2 column is sign-off's. In
+the sign-off run of the ECO configuration (``signoff run
+signoff/gpm_preselector_eco.toml -j 10``, without ``--record``), 30 checks
+passed. The rebuilt check failed on the three hand-off constraints, whose
+``clk_ring`` latency had moved by 0.1 ps from the views of run r14, and
+passed 9 of 9 once the views of this database were committed. The record
+check failed, since ``runs/signoff.csv`` has no row of the configuration
+before a run with ``--record``. Every own check of the ECO database passed
+beside its failing case except ``eco-markers``, and ``eco-frozen-test``
+saw the frozen check fail on a copy with one cell moved (``base_layers``:
+``_083441_`` moved from 53.082 to 53.136 um). The
+used spares by kind are 10 ``AND2x2``, 10 ``AO22x1``, 3 ``NAND2x1``,
+2 ``INVx4``, 1 ``INVx2``, 1 ``BUFx4`` and 1 ``DFFHQNx1``, listed in
+``eco/release_1_2_spares.csv`` and marked in the spare map. The hand-off
+constraints of release 1.2 give ``clk_ring`` a maximum latency of 73.5 ps
+against 73.4 ps in release 1.1; the other views that the top level reads
+are equal or within 0.45 ps. The views of release 1.1 that differ (timing
+models, hand-off constraints, spare map) stay under ``views/release_1_1``.
 
 3.2 Open items
 --------------
 
-* Routing and DRC fail on 30 corner-spacing markers (M2.S.6, M3.S.6)
-  between changed and held wires, and ``make eco-markers`` finds 40 router
-  markers in the window of the change that release 1.1 lacks. The changed
-  nets are routed with every other net held as special wiring, and the
-  router checks no corner spacing against special wiring (run record r14).
-  The three rows stand in ``signoff/pending``.
+* ``make eco-markers`` finds 6 router-checker markers in the window of the
+  change that release 1.1 lacks: two corner-spacing markers on M3 and four
+  end-of-line markers of one net on M2 (run record r15). Sign-off's routing
+  and drc checks pass the same database. Keep-outs at the two M3 markers
+  cleared them in a trial that was not committed; the cause of the M2
+  markers was not found. The row ``eco_markers`` stands in
+  ``signoff/pending``.
 * No uninterrupted ``make signoff`` of release 1.2 has run, and
   ``signoff run --release`` of its configuration has not run.

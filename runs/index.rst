@@ -36,9 +36,10 @@ r11  21:43  Release       +22.8     0         +6.5    0         0    12,761     
 r12  05:20  Sign-off      +22.8     0         +12.1   0         0    13,162      r12_respin
 r13  06:39  Release       +22.8     0         +12.1   0         0    13,162      r13_release
 r14  14:55  ECO           +22.8     0         +12.1   0         11   13,162      r14_eco
+r15  23:20  ECO           +22.8     0         +12.1   0         0    13,162      r15_eco
 ===  =====  ============  ========  ========  ======  ========  ===  ==========  ===========================
 
-Runs r01 to r11 are of 21 December 2026, and r12 to r14 of 22 December, all
+Runs r01 to r11 are of 21 December 2026, and r12 to r15 of 22 December, all
 on the full-size design at 943 ps with ``LANES`` = 16. Run r05 is the
 continuous-integration run of commit 67e3b36 on a clean checkout. From run
 r09 on, timing and DRC in the table are sign-off's. Run r11 is the release
@@ -46,4 +47,5 @@ run of release 1.0, and its layout is the one that the README showed for
 release 1.0. Run r13 is the release run of release 1.1. Run r14 is the
 development run of the release 1.2 change, made in metal on a rebuild of
 the release 1.1 database. Its timing is the flow's own extraction, and its
-time is that of the final database.
+time is that of the final database. Run r15 is the same change with the
+held nets as obstructions; its timing and DRC are sign-off's.

@@ -2,9 +2,9 @@
 .. r15_eco.rst : release 1.2 ECO, held nets as obstructions
 .. =============================================================================
 
-==============================================
+===================================================
 r15: release 1.2 ECO with held nets as obstructions
-==============================================
+===================================================
 
 1 Cause
 =======
@@ -116,9 +116,43 @@ The four markers name one net and lie between the M2 enclosures of its two
 vias, over the M2 wire that joins them; their cause was not found. The
 release run had already started from the commit with the empty list, so
 the two M3 keep-outs were not committed, and the committed list stays
-empty: the release build routes as the database of section 2.
+empty, and ``make eco`` at commit 03bf878 routed as the database of
+section 2 (section 4).
 
-4 Not checked
+4 Sign-off of the committed stage
+=================================
+
+``make eco``, ``eco-gds``, ``eco-views`` and ``eco-report`` then ran with
+the scripts of commit 03bf878 and its empty keep-out list. The route gave
+the same 1,669 um of wire and 2,417 vias, and ``make eco-markers`` the same
+six new markers, as the database of section 2. The full sign-off run of the
+ECO configuration on it (``signoff run signoff/gpm_preselector_eco.toml -j
+10``, without ``--record``, 40 minutes) passed 30 checks, among them
+routing, drc, frozen (14 of 14), lvs, equiv, rtl, gatesim (24 of 24),
+slack (60 of 60), goals (16 of 16) and faults (3 of 3). Two failed:
+
+* rebuilt, on the three hand-off constraints, whose ``clk_ring`` latency
+  is 73.5 ps against 73.4 ps in the views of run r14 (a rerouted net now
+  couples to the ring clock). The views of this database were committed,
+  the 1.1 constraints were kept under ``views/release_1_1`` for the base
+  configuration, and ``--only rebuilt`` then passed 9 of 9 on both
+  configurations. The Liberty models are within 0.45 ps of release 1.1.
+* record, because ``runs/signoff.csv`` has no row of the configuration
+  before a run with ``--record``.
+
+The goals gave setup +22.8 ps at SS in func and mbist and +459.7 ps in
+shift (the D input of the stored bit), hold +24.9 ps at SS and +12.1 ps at
+FF in every mode, a drop of 0.94% and a port skew of 24.2 ps. The
+rewired registers keep at least +122.4 ps of setup at SS and +68.1 ps of
+hold at FF (``runs/r15_endpoints.txt``). The own checks on the ECO database
+(``make -k eco-own``) passed beside their failing cases, scan on the
+chains of 1.1, drop in mbist (0.62% VDD, 0.76% VSS) and pins among them,
+except ``eco-markers``. ``eco-frozen-test`` and ``eco-pins-check`` ran for
+the first time: the frozen check failed on a copy with ``_083441_`` moved
+by 54 nm (``base_layers``, 2 changes), and 488 pins agree with the port
+table. The lines are in ``runs/r15_signoff.txt``.
+
+5 Not checked
 =============
 
 * A release run of commit 03bf878 (``make signoff`` on a clean checkout
@@ -127,3 +161,16 @@ empty: the release build routes as the database of section 2.
   could not end within the time left for this run. No release run of 1.2
   has been made, and ``signoff run --release`` of its configuration has not
   run.
+* The base configuration was not signed off again on this build; only its
+  rebuilt check ran after its constraints moved to ``views/release_1_1``
+  (9 of 9). Release 1.1's last sign-off is that of run r13.
+* The continuous-integration run was not repeated on these commits.
+* The cause of the four end-of-line markers of ``spare_42_tiehi_0_net``
+  was not found.
+
+6 Layout
+========
+
+``runs/r15_final.png`` is the layout picture of the ECO database of section
+4, written by ``make eco-report``. The change is in metal only, so it shows
+the placement and grid of release 1.1 (``runs/r13_final.png``).

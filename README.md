@@ -19,12 +19,17 @@ Release 1.0 (run r11, commit 8bc07f3) stays buildable from its commit.
 
 Release 1.2, a metal-only change of the 1.1 masks that stores bit 1 of
 `CONTROL` as `credit_off` and turns the runner-up credit of the vote off,
-is built but not signed off, and release 1.1 stays the released block. The
-ECO of run r14 takes 28 spares, adds and moves no cell and reroutes 81 nets
-on M2 to M4 with every other wire held, and its own sign-off configuration
-passes 29 checks, the frozen check among them, but fails routing and DRC on
-30 corner-spacing markers between changed and held wires (run record r14,
-`signoff/pending`). No release run of 1.2 was made.
+is built but not released, and release 1.1 stays the released block. The
+ECO of run r15 takes 28 spares, adds and moves no cell and reroutes 81 nets
+on M2 to M4 with every other net held as obstructions, so that the router
+keeps corner spacing to their wires. On the development build of commit
+03bf878, its own sign-off configuration passed 30 checks, routing, DRC,
+frozen (14 of 14), goals (16 of 16) and faults (3 of 3) among them; the
+rebuilt check passed once the views of that database were committed, and
+the record check waits for a run with `--record` (run record r15).
+`make eco-markers` still finds 6 router-checker markers in the window of
+the change that release 1.1 lacks, which sign-off's routing and DRC checks
+pass (`signoff/pending`). No release run of 1.2 was made.
 
 ![Routed block, run r13](runs/r13_final.png)
 
@@ -80,9 +85,10 @@ half of the limit for its grid (section 6.3).
 OpenROAD session for each corner, into `build/views`. The views that the
 top level reads are committed under `views/`, and sign-off's rebuilt check
 holds them equal to the ones that the release run built. They are the
-views of the release 1.2 ECO database of run r14; the Liberty models and
-the spare map of release 1.1, which the ECO changes, stay under
-`views/release_1_1/`, where the release 1.1 configuration compares them.
+views of the release 1.2 ECO database of run r15; the Liberty models, the
+hand-off constraints and the spare map of release 1.1, which the ECO
+changes, stay under `views/release_1_1/`, where the release 1.1
+configuration compares them.
 
 | View | Committed | Built only |
 |---|---|---|
@@ -215,11 +221,12 @@ simulation; the mbist mode of the timing checks closes it at full
 `clk_core`. The spare count gives the free cells within 30 um of the
 registers that the release 1.2 change touches.
 
-Release 1.2 is open. In run r14 its configuration fails routing (30
-corner-spacing markers, 6 on M2 and 24 on M3) and DRC (M2.S.6 and M3.S.6,
-11 in the sampled windows), and `make eco-markers` finds 40 router markers
-in the window of the change that release 1.1 does not have. The changed nets
-are routed in a session where every other net is special wiring, and the
-router checks no corner spacing against special wiring. A doubled spacing
-rule on the changed nets and keep-outs at the markers were tried and did
-not converge. The three rows stand in `signoff/pending`.
+Release 1.2 is open. Run r14 held the other nets as special wiring, and
+its routing and DRC failed on 30 corner-spacing markers, since the router
+checks no corner spacing against the special wiring of a signal net. Run
+r15 holds them as obstructions, and sign-off's routing and DRC checks pass.
+`make eco-markers` finds 6 markers of the router's own checker in the
+window of the change that release 1.1 lacks (two corner-spacing markers on
+M3, four end-of-line markers of one net on M2), and fails; its row stands
+in `signoff/pending`. No uninterrupted `make signoff` of release 1.2 and no
+`signoff run --release` of its configuration has run.
