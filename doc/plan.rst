@@ -443,6 +443,17 @@ route starts with an obstruction on its layer there. Like the spare plan,
 the list is written once and committed, so that every rebuild routes the
 same way.
 
+The list of release 1.2 holds three keep-outs. Two come from the two
+corner-spacing markers on M3 that run r15 left. The other four markers of
+r15 were end-of-line markers of one net alone, on a 54 nm M2 wire between
+a VIA12 at a spare's pin and a VIA23. The same check gives 254
+end-of-line markers of one net alone in the window on release 1.1 (135 on
+M2), and the sign-off DRC passes both databases in the windows that it
+judges. Keep-outs on M2 at those markers touched the VIA12 at
+the pin and left the router at two spacing markers after 17 passes (run
+r15), so the third keep-out closes the M3 track of the VIA23 instead, and
+the route takes the pin from the other side (run r16: no new marker).
+
 The change keeps at least 6 ps of hold at SS and FF in every mode, which
 covers what flat timing at the top level costs (section 4.2). A
 threshold-voltage swap would change the base layers, so an endpoint that
