@@ -165,16 +165,21 @@ signoff: gds final views
 rank:
 	@$(MAKE) --no-print-directory unit UNIT_RUNS=rank_tb:
 
-# The patched copy of the release 1.2 ECO is judged first and alone, because
-# its faults are planted in a copy of the build folder, which no other job may
-# change meanwhile. Then the sign-off checks of the sources run beside the
-# flow, 6 and 8 threads.
-ECO_CI_JOBS ?= 12
+# The faults of the release 1.2 ECO configuration are planted in a copy of
+# the build folder, which no other job may change meanwhile, so they run
+# first and alone, while the folder is small. The sign-off checks of the
+# sources (the patched copy at 8 threads, the release at 6) then run beside
+# synthesis, and the placement stages alone, at their own 8 threads. The
+# floorplan check, its three failing cases and the early sign-off read the
+# placed database side by side.
+ECO_CI_JOBS        ?= 8
+ECO_CI_FAULTS_JOBS ?= 12
 
 ci: model cases-check rank-latency-test xprop-test
-	@$(MAKE) --no-print-directory eco-ci
-	@$(MAKE) --no-print-directory -j 2 signoff-ci flow-ci
-	@$(MAKE) --no-print-directory early
+	@$(MAKE) --no-print-directory eco-ci-faults
+	@$(MAKE) --no-print-directory -j 3 eco-ci signoff-ci synth
+	@$(MAKE) --no-print-directory place
+	@$(MAKE) --no-print-directory -j 5 flow-ci early
 
 include flow/flow.mk
 include eco/eco.mk

@@ -28,7 +28,7 @@ ECO_ENV          = FLOW_DIR=$(ECO_FLOW) ECO_BASE=$(ECO_BASE) ECO_PLAN=$(ECO_PLAN
                    FLOW_THREADS=$(ECO_THREADS) \
                    FLOW_ROUTE_THREADS=$(ECO_THREADS)
 
-.PHONY: eco-inputs eco-src eco-synth eco eco-report eco-gds eco-views eco-views-commit eco-ci \
+.PHONY: eco-inputs eco-src eco-synth eco eco-report eco-gds eco-views eco-views-commit eco-ci eco-ci-faults \
         eco-scan-check eco-scan-check-test eco-figures-check eco-figures-check-test \
         eco-pins-check eco-pins-check-test eco-frozen-test eco-stage-test eco-check-test eco-markers
 
@@ -148,7 +148,10 @@ eco-views-commit: $(ECO_VIEWS)/done
 # ------------------------------------------------------------------------------
 
 eco-ci: $(ECO_SRC)/design.json
-	signoff run $(ECO_DESIGN) --only lock,design,bench,coverage,mutants,faults --out $(BUILD)/signoff/eco_ci -j $(ECO_CI_JOBS)
+	signoff run $(ECO_DESIGN) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco_ci -j $(ECO_CI_JOBS)
+
+eco-ci-faults: $(ECO_SRC)/design.json
+	signoff run $(ECO_DESIGN) --only lock,faults --out $(BUILD)/signoff/eco_ci_faults -j $(ECO_CI_FAULTS_JOBS)
 
 # ------------------------------------------------------------------------------
 # Own checks on the ECO database

@@ -255,32 +255,34 @@ flow-check: $(FLOW_DIR)/3_3_place.odb
 	  grep -E '^(PASS|FAIL|spares:)|passed, ' $(FLOW_DIR)/logs/check.log; exit $$status
 
 # The check must fail on a placement with a cell moved into the notch, on a
-# wider outline and on a placement with one spare island taken out.
-flow-check-test: $(FLOW_DIR)/3_3_place.odb
-	@$(OPENROAD) -no_init -no_splash -exit tests/cases/notch_cell.tcl > $(FLOW_DIR)/logs/notch_cell.log 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/logs/notch_cell.log; exit 1; }
-	@FLOW_DB=$(FLOW_DIR)/tests/notch_cell.odb $(OPENROAD) -no_init -no_splash -exit \
-	  scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_notch_cell.log 2>&1; \
-	  if [ $$? -eq 0 ]; then echo "flow-check-test: check passed a cell in the notch"; exit 1; fi; \
-	  grep -q '^FAIL notch_cells' $(FLOW_DIR)/logs/check_notch_cell.log \
-	  || { echo "flow-check-test: check failed, but not on the notch"; exit 1; }; \
-	  echo "flow-check-test: cell in the notch rejected"
-	@$(OPENROAD) -no_init -no_splash -exit tests/cases/outline_wide.tcl > $(FLOW_DIR)/logs/outline_wide.log 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/logs/outline_wide.log; exit 1; }
-	@FLOW_DB=$(FLOW_DIR)/tests/outline_wide.odb $(OPENROAD) -no_init -no_splash -exit \
-	  scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_outline_wide.log 2>&1; \
-	  if [ $$? -eq 0 ]; then echo "flow-check-test: check passed a wider outline"; exit 1; fi; \
-	  grep -q '^FAIL outline_frozen' $(FLOW_DIR)/logs/check_outline_wide.log \
-	  || { echo "flow-check-test: check failed, but not on the outline"; exit 1; }; \
-	  echo "flow-check-test: wider outline rejected"
-	@$(OPENROAD) -no_init -no_splash -exit tests/cases/spare_island_removed.tcl > $(FLOW_DIR)/logs/spare_island_removed.log 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/logs/spare_island_removed.log; exit 1; }
-	@FLOW_DB=$(FLOW_DIR)/tests/spare_island_removed.odb $(OPENROAD) -no_init -no_splash -exit \
-	  scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_spare_island_removed.log 2>&1; \
-	  if [ $$? -eq 0 ]; then echo "flow-check-test: check passed a missing spare island"; exit 1; fi; \
-	  grep -q '^FAIL spare_reach' $(FLOW_DIR)/logs/check_spare_island_removed.log \
-	  || { echo "flow-check-test: check failed, but not on the spare reach"; exit 1; }; \
-	  echo "flow-check-test: missing spare island rejected"
+# wider outline and on a placement with one spare island taken out. Each case
+# is a target of its own, so that make -j runs them side by side.
+# $(1) case, $(2) item that must fail, $(3) words of the fault
+define flow_check_case
+	@$(OPENROAD) -no_init -no_splash -exit tests/cases/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }
+	@FLOW_DB=$(FLOW_DIR)/tests/$(1).odb $(OPENROAD) -no_init -no_splash -exit \
+	  scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_$(1).log 2>&1; \
+	  if [ $$? -eq 0 ]; then echo "flow-check-test: check passed $(3)"; exit 1; fi; \
+	  grep -q '^FAIL $(2)' $(FLOW_DIR)/logs/check_$(1).log \
+	  || { echo "flow-check-test: check failed, but not on $(2)"; exit 1; }; \
+	  echo "flow-check-test: $(3) rejected"
+endef
+
+FLOW_CHECK_CASES = flow-check-notch-cell flow-check-outline-wide flow-check-spare-island-removed
+
+.PHONY: $(FLOW_CHECK_CASES)
+
+flow-check-notch-cell: $(FLOW_DIR)/3_3_place.odb
+	$(call flow_check_case,notch_cell,notch_cells,a cell in the notch)
+
+flow-check-outline-wide: $(FLOW_DIR)/3_3_place.odb
+	$(call flow_check_case,outline_wide,outline_frozen,a wider outline)
+
+flow-check-spare-island-removed: $(FLOW_DIR)/3_3_place.odb
+	$(call flow_check_case,spare_island_removed,spare_reach,a missing spare island)
+
+flow-check-test: $(FLOW_CHECK_CASES)
 
 flow-ci: flow-check flow-check-test
 
