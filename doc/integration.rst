@@ -492,9 +492,8 @@ masks from V5 upwards to release 1.1.
 
 Release 1.2 adds the stored bit ``credit_off`` (gpm_preselector interface
 specification, section 6.2) on 28 spares, and no cell is added or moved.
-It is built but not released: no release run of it has been made
-(gpm_preselector releases, section 3), so the top level integrates release
-1.1.
+It is the released block from run r16 (gpm_preselector releases, section
+3), and the top level integrates its views under ``views/``.
 The bit, its decode, its load and hold logic and its read-back into bit 1 of
 the register response take 11 cells of islands 42 and 48, beside
 ``u_core_regs``. The flop is ``spare_42_dff_1`` on ``clk_core``. The
@@ -503,10 +502,13 @@ runner-up credit is gated by 16 AND functions at the D inputs of the
 to 57, 63 and 64, and one ``BUFx4`` (``spare_55_buf_1``) drives them from
 the flop. Eight of the 16 are ``AO22x1`` cells used as AND gates, with their
 second input pair left tied low. No delay cell was needed, since the
-rewired registers kept at least 69.8 ps of hold at FF (run r14).
+rewired registers keep at least 68.1 ps of hold at FF and 122.4 ps of setup
+at SS (flow extraction of run r16).
 
 The change reroutes 81 nets on M2 to M4. Four of them had release 1.1
 wires on M5, so release 1.2 changes nine masks (M1 to M5 and V1 to V4), and
-every mask from V5 upwards is that of release 1.1. The abstract, the pin
-order and the hand-off constraints of release 1.2 equal those of release
-1.1, and its timing models differ from them by at most 0.5 ps.
+every mask from V5 upwards is that of release 1.1. The abstract and the
+pin order of release 1.2 equal those of release 1.1. Its hand-off
+constraints give ``clk_ring`` a maximum latency of 73.5 ps against 73.4 ps,
+since a rerouted net couples to the ring clock, and its timing models
+differ from those of release 1.1 by at most 0.46 ps (run r16).

@@ -37,6 +37,7 @@ r12  05:20  Sign-off      +22.8     0         +12.1   0         0    13,162     
 r13  06:39  Release       +22.8     0         +12.1   0         0    13,162      r13_release
 r14  14:55  ECO           +22.8     0         +12.1   0         11   13,162      r14_eco
 r15  23:20  ECO           +22.8     0         +12.1   0         0    13,162      r15_eco
+r16  07:07  Release, ECO  +22.8     0         +12.1   0         0    13,162      r16_release
 ===  =====  ============  ========  ========  ======  ========  ===  ==========  ===========================
 
 Runs r01 to r11 are of 21 December 2026, and r12 to r15 of 22 December, all
@@ -48,4 +49,8 @@ release 1.0. Run r13 is the release run of release 1.1. Run r14 is the
 development run of the release 1.2 change, made in metal on a rebuild of
 the release 1.1 database. Its timing is the flow's own extraction, and its
 time is that of the final database. Run r15 is the same change with the
-held nets as obstructions; its timing and DRC are sign-off's.
+held nets as obstructions; its timing and DRC are sign-off's. Run r16, of 23
+December, is the release run of release 1.2 on commit 89a3e08: one
+uninterrupted ``make signoff`` of both configurations, with the route of
+the change round three keep-outs; its figures are those of the release 1.2
+configuration.
