@@ -23,11 +23,13 @@ and clock tree; every own check passed beside its failing case, and
 had not ended when this commit was made.
 
 Release 1.1 (run r13, commit 5a65192) and release 1.0 (run r11, commit
-8bc07f3) stay buildable from their commits.
+8bc07f3) stay buildable from their commits. The commits after 89a3e08 change
+the order of the CI steps, the documents and the run records only.
 
 ![Routed block of release 1.2, run r16](runs/r16_final.png)
 
-The RTL and the outline are frozen. The outline is W = 255.744 um by
+The RTL of release 1.1 and the outline are frozen; release 1.2 changes
+the RTL only through the patch in `eco/`. The outline is W = 255.744 um by
 H = 181.98 um (bounding box 46,540 um2), with the northeast notch of
 102.276 um by 81.54 um taken out, so that the L-shaped die covers
 38,201 um2 and its core 37,260 um2. The floorplan script holds it, and the
