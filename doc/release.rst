@@ -349,8 +349,8 @@ interface specification). With the bit at 0 the block behaves as release
 89a3e08, beside the locked limits, with an empty build folder and an empty
 HOME, rebuilt release 1.1, built the ECO on its final database and gave SIGNOFF PASS in both sign-off configurations, with
 every own check passing beside its failing case, and ``signoff run
-signoff/gpm_preselector_eco.toml --release`` on the same build had not ended
-when this commit was made
+signoff/gpm_preselector_eco.toml --release`` on the same build gave SIGNOFF PASS
+with 32 checks passed
 (run record r16).
 
 Release 1.1 stays buildable from commit 5a65192 (section 1).
@@ -417,7 +417,11 @@ with ``runs/signoff.csv`` of the release run.
 
 ::
 
-  (not ended when this commit was made)
+  PASS  record       19 of 19 items passed
+  PASS  frozen       14 of 14 items passed
+  PASS  goals        16 of 16 items passed
+  PASS  faults       3 of 3 items passed
+  SIGNOFF PASS gpm_preselector-eco: 32 passed; not applicable: antenna, levels
 
 
 3.3 Targets before and after

@@ -165,11 +165,15 @@ address, the reset value turned) each failed the bench. ``runs/signoff.csv``
 is this run's record of both configurations.
 
 ``signoff run signoff/gpm_preselector_eco.toml --release`` then ran on the
-same build (14 jobs):
+same build (14 jobs, 07:08 to 07:55, 47 minutes):
 
 ::
 
-  (not ended when this commit was made)
+  PASS  record       19 of 19 items passed
+  PASS  frozen       14 of 14 items passed
+  PASS  goals        16 of 16 items passed
+  PASS  faults       3 of 3 items passed
+  SIGNOFF PASS gpm_preselector-eco: 32 passed; not applicable: antenna, levels
 
 
 3 Figures
