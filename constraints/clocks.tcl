@@ -34,6 +34,10 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAM views are typical only, so they carry 10% each way.
+# The kit has one view of each fakeram7 macro, typical (0.7 V, 25 C), and no
+# SS or FF view, so every corner times the macros from it. The 10% each way is
+# the project's own allowance for that and has no source in the kit: setup at
+# SS and hold at FF of the paths into and out of the macros are estimates, and
+# make macro-paths reports their slack alone at each corner and mode.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_*]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_*]
