@@ -125,8 +125,11 @@ is 1, and a pair ends with the second such beat. A beat whose candidate bit,
 CU id or ``last`` bit differs from the expected value (for example ``last``
 before beat ``W*H/16 - 1``, or no ``last`` on it) sets the sticky error
 ``PRED_TAG`` and the error flag of all eight result beats of that CU. Beats
-past ``W*H/16`` in a candidate are discarded. If a candidate ends early, its
-missing blocks hold stale data and the costs are computed with it.
+past ``W*H/16`` in a candidate are discarded. Block ``j`` of a candidate is
+written at index ``j`` of its memory. If a candidate ends early, a missing
+block ``j`` holds block ``j`` of the same candidate from the last pair that
+wrote one, or what a later BIST session left there (all 0 after a complete
+session on a good memory), and the costs are computed with it.
 
 For an illegal request the block accepts and discards beats up to the end of
 the pair, without checking their tags, and then sends its error beats.
@@ -182,16 +185,21 @@ most one credit from each point, so it cannot overflow for a 64x64 CU.
 Source beats are accepted while a CTU slot is free. The block has two slots.
 A slot is freed once every CU of its CTU (up to the last-CU flag) has been
 voted and refined. CU requests are queued and handled one at a time in
-request order. A CU starts once its CTU has been received completely.
+request order. The vote of a CU starts once its CTU has been received
+completely.
 
 For each CU the block votes over the CU's points (two points a cycle), ranks
 the bins, loads the prediction pair, and refines the four ranked modes in
 both orders. Vote and rank of one CU overlap the refine of the CU before and
-its own pair load. ``pred_ready`` is high only while a pair can be written,
-because the prediction memories are single-port and the refine reads them
-every cycle. With a sender that does not pause, a 64x64 CU takes 2,560
-cycles (512 load beats and 2,048 refine cycles) and the three CU depths of a
-CTU (one 64x64, four 32x32, sixteen 16x16) take 7,680 cycles.
+its own pair load. Pairs are taken in request order, each once the pair
+before it is in and, for a legal request, once the prediction memories are
+free. Neither waits for the CU's CTU, and the pair of an illegal request is
+taken and discarded as soon as it is next. ``pred_ready`` is high only while
+a pair can be written, apart from the one cycle after a short pair
+(section 4.2), because the prediction memories are single-port and the refine
+reads them every cycle. With a sender that does not pause, a 64x64 CU takes
+2,560 cycles (512 load beats and 2,048 refine cycles) and the three CU depths
+of a CTU (one 64x64, four 32x32, sixteen 16x16) take 7,680 cycles.
 
 The eight result beats of a CU go out in beat order. ``res_valid`` stays high
 until each beat is taken, and the beats of the next CU follow.
@@ -200,18 +208,23 @@ until each beat is taken, and the beats of the next CU follow.
 -----------------------------
 
 The outcome is fixed wherever two requests meet on one resource, as the
-following table gives.
+following table gives. A short pair is one whose second candidate ends before
+its expected length (``W*H/16`` beats for a legal request, the length of its
+first candidate for an illegal one).
 
-===============================================  ==========================================
+===============================================  ================================================
 Case                                             Outcome
-===============================================  ==========================================
+===============================================  ================================================
 CU request for a CTU not yet received            Accepted and queued; the CU waits
-Pair offered before its CU reaches pair load     Waits; ``pred_ready`` is low
+Pair offered before its CU reaches pair load     Waits; ``pred_ready`` is low, except that after
+                                                 a short pair it can stay high for one more
+                                                 cycle, and a beat taken then is held as the
+                                                 first beat of the next pair
 Error event and a clearing write in one cycle    The bit stays set
 MBIST start written while pending or running     Start ignored, ``credit_off`` still loaded
 Status read in the cycle BIST ends               Old or new value; the order is free
 Core register frame while the core is in reset   Answered with ``err`` = 1 (section 6)
-===============================================  ==========================================
+===============================================  ================================================
 
 4.3 Resets
 ----------
@@ -257,8 +270,9 @@ the block finishes the accepted work:
   complete. After that ``src_ready`` stays low. While only such a waiting
   CTU is let in, ``src_ready`` may be high in single cycles.
 * CU requests are accepted while they belong to a CTU that has begun to
-  arrive. ``cu_ready`` falls once the request CTU would be one that has not
-  begun.
+  arrive. Requests for the CTU that accepted requests wait for can also be
+  accepted before it begins, in the single cycles in which the source is let
+  in for it. ``cu_ready`` is low for any later CTU.
 * Once every accepted CU has sent its results and both slots are free, BIST
   runs.
 
@@ -400,7 +414,8 @@ adds its ``amplitude`` to the bin of its angle's mode and
 ``amplitude >> 1`` to the bin of its runner-up's mode. The runner-up credit
 is dropped while ``CONTROL.credit_off`` is 1 (section 6.2), and the point
 then adds to the bin of its angle's mode alone. The bins start at 0 for each
-CU.
+CU. The vote takes the CU's blocks in raster order, points 0 and 1 of a block
+in one cycle and points 2 and 3 in the next.
 
 5.4 Rank
 --------
@@ -460,16 +475,19 @@ The node takes a whole frame in before it sends it on. A frame with
 ``done`` = 0 whose ``node`` matches ``ring_node_id`` is executed: a write
 stores ``data``, a read replaces ``data`` with the register. The node then
 sends the frame on with ``done`` = 1, and with ``err`` = 1 when the register
-does not exist or the core was in reset. Any other frame is sent on
-unchanged. A frame that is not executed leaves after at most 8 ``clk_ring``
-cycles once its last byte is in, when ``ring_out_ready`` is high.
+does not exist or the core was in reset. An answer with ``err`` = 1 carries
+the frame's data unchanged. Any other frame is sent on unchanged. A frame
+that is not executed has left, its last byte included, at most 8
+``clk_ring`` cycles after its last byte is in, when ``ring_out_ready`` is
+high.
 
 6.2 Registers
 -------------
 
-The registers are 32 bits wide and are given in the following table.
-Register 8 is in the ring node; the others are in the core and are reached
-through the handshake in 6.3.
+The registers are 32 bits wide and are given in the following table. Bits
+that the table does not list read as 0 in every register. Register 8 is in
+the ring node; the others are in the core and are reached through the
+handshake in 6.3.
 
 =====  =================  ======  ===============================================
 Addr   Name               Access  Fields
@@ -499,13 +517,19 @@ start write included. Bit 0 only starts BIST, as in release 1.1. A core
 reset clears ``credit_off``, and a ring reset alone keeps it. With
 ``credit_off`` at 0 the block computes every result as release 1.1 does.
 The vote reads the bit for each point, so a write while a CU is being voted
-applies to the rest of that CU's points only. Release 1.1 has no
-``credit_off``. It ignores bit 1 and reads ``CONTROL`` as 0.
+applies to the rest of that CU's points only, in the order of section 5.3.
+Release 1.1 has no ``credit_off``. It ignores bit 1 and reads ``CONTROL`` as 0.
 
-``done``, ``pass``, ``fail``, the first failing memory and the map hold their
-values until the next start write or core reset, and read as 0 from that
-write on. A write to a read-only register is ignored and gets ``done`` = 1,
+In ``MBIST_STATUS``, pending is 1 from the start write until BIST runs and
+busy is 1 while it runs, and the two are never 1 together. ``done``,
+``pass``, ``fail``, the first failing memory and the map hold their values
+until the next start write or core reset, and read as 0 from that write on.
+A write to a read-only register is ignored and gets ``done`` = 1,
 ``err`` = 0. Addresses 5 to 7 and 9 to 15 get ``err`` = 1.
+
+``ILLEGAL_CU`` and ``SRC_FRAME`` are set within three ``clk_core`` cycles of
+the request or source beat that raises them. ``PRED_TAG`` is set while the
+pair is loaded, before the first result beat of its CU.
 
 6.3 Core handshake
 ------------------

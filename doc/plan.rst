@@ -52,38 +52,44 @@ The 8x8 transform is formed from 4x4 transforms, because the Hadamard matrix
 of order 8 is ``[[H4, H4], [H4, -H4]]``. The 4x4 transform of each quadrant is
 added with signs into four groups of 16 coefficient accumulators, so one
 quadrant a cycle gives one 8x8 block every four cycles. The ``LANES``
-parameter sets the sample lanes of the refine: at 16 one quadrant of one
-order is processed a cycle, at 32 both orders of a quadrant from the same
-reads, and at 8 a quadrant takes two cycles.
+parameter sets the sample lanes of the refine to 16 or 32, and any other
+value stops elaboration. At 16 one quadrant of one order is processed a
+cycle, and at 32 both orders of a quadrant from the same reads.
 
 2.1 Cycle budget
 ----------------
 
-The per-CU budget at 16 lanes follows from the memory organisation. A pair
-load is two candidates of ``w*h/16`` beats, the refine is 4 modes by 2 orders
-by ``w*h/16`` quadrant cycles, and the vote takes ``w*h/8`` cycles at two
-points a cycle. The prediction memories are single-port and the refine reads
-both candidates every cycle, so a pair load and a refine never overlap. A
-CU's occupancy is therefore its pair load plus its refine, as the following
-table gives.
+The per-CU budget follows from the memory organisation. A pair load is two
+candidates of ``w*h/16`` beats, the refine at 16 lanes is 4 modes by 2 orders
+by ``w*h/16`` quadrant cycles (half that at 32 lanes), and the vote takes
+``w*h/8`` cycles at two points a cycle. The prediction memories are
+single-port and the refine reads both candidates every cycle, so a pair load
+and a refine never overlap. A CU's occupancy is therefore its pair load plus
+its refine, as the following table gives for 16 lanes and, in the last
+column, for 32 lanes.
 
-=====  =========  ======  =========  ===========
-CU     Pair load  Refine  Occupancy  Vote + rank
-=====  =========  ======  =========  ===========
-64x64  512        2,048   2,560      524
-32x32  128        512     640        140
-16x16  32         128     160        44
-8x8    8          32      40         20
-=====  =========  ======  =========  ===========
+=====  =========  ======  =========  ===========  ===========
+CU     Pair load  Refine  Occupancy  Vote + rank  At 32 lanes
+=====  =========  ======  =========  ===========  ===========
+64x64  512        2,048   2,560      524          1,536
+32x32  128        512     640        140          384
+16x16  32         128     160        44           96
+8x8    8          32      40         20           24 (29)
+=====  =========  ======  =========  ===========  ===========
 
-Three depths of a CTU (one 64x64, four 32x32 and sixteen 16x16 CUs) occupy
-7,680 cycles of the 8,192 available, so 512 cycles remain for up to 21 CU
-handovers. A 64x64 CU has no slack at all. The handover therefore leaves no
-idle prediction memory cycle: ``pred_ready`` opens so that the first write
-reaches the memory in the cycle after the last refine read, and the first
-refine read follows the last write directly. Vote and rank of a CU run during
+At 16 lanes three depths of a CTU (one 64x64, four 32x32 and sixteen 16x16
+CUs) occupy 7,680 cycles of the 8,192 available, so 512 cycles remain for up
+to 21 CU handovers. A 64x64 CU has no slack at all. The handover therefore
+leaves no idle prediction memory cycle: ``pred_ready`` opens so that the
+first write reaches the memory in the cycle after the last refine read, and
+the first refine read follows the last write directly. Vote and rank of a CU run during
 the previous CU's refine and the CU's own pair load, so the refine waits only
 for the rank.
+
+At 32 lanes the three depths occupy 4,608 cycles. A stream of 8x8 CUs then
+runs at about 29 cycles a CU (in parentheses above) rather than at its
+occupancy of 24, because the vote of a CU starts only once the rank of the
+CU before is out, so vote and rank set its pace.
 
 At 3840x2160 and 60 frames per second a pipe receives 2,040 CTUs per frame,
 or 122,400 CTUs a second, which at 1.06 GHz is 8,660 cycles per CTU. The
