@@ -31,7 +31,10 @@ cases-check:
 # Unit testbenches
 # -----------------------------------------------------------------------------
 
-RTL       := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+# The checks of the patched copy pass its design.json and testbench folder.
+DESIGN_JSON ?= design.json
+TB_DIR      ?= tb
+RTL       := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 SIM_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SIM_RAMS  := sim/fakeram7_256x32.sv sim/fakeram7_128x64.sv
 VERILATE  := verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
@@ -43,7 +46,7 @@ UNIT_RUNS := ingest_tb:+seed=1 ingest_tb:+seed=2 result_tb:+seed=1 scheduler_tb:
 UNIT_TBS  := $(sort $(foreach run,$(UNIT_RUNS),$(firstword $(subst :, ,$(run)))))
 
 define unit_build
-$(BUILD)/unit/$(1)/V$(1): tb/$(1).sv $(RTL) $(SIM_RAMS)
+$(BUILD)/unit/$(1)/V$(1): $(TB_DIR)/$(1).sv $(RTL) $(SIM_RAMS)
 	@mkdir -p $$(@D)
 	@$(VERILATE) --top-module $(1) -Mdir $$(@D) $(RTL) $(SIM_RAMS) $(SIM_CELLS) $$< > $$(@D)/build.log 2>&1 \
 	  || { grep -E '%Error' $$(@D)/build.log | head -20; exit 1; }
@@ -81,7 +84,7 @@ xprop:
 	  $(XPROP_RTL) $(SIM_RAMS) $(XPROP_OUT)/icg.v; hierarchy -top gpm_preselector; proc; \
 	  setparam -unset FAULT_ADDRESS -unset FAULT_BIT t:fakeram7_*; write_verilog -noattr $(XPROP_OUT)/elab.v" \
 	  > /dev/null || { echo "FAIL xprop elaboration, see $(XPROP_OUT)/elab.log"; exit 1; }
-	@iverilog -g2012 -gno-assertions -s xprop_tb -o $(XPROP_OUT)/xprop.vvp tb/xprop_tb.sv $(XPROP_OUT)/elab.v \
+	@iverilog -g2012 -gno-assertions -s xprop_tb -o $(XPROP_OUT)/xprop.vvp $(TB_DIR)/xprop_tb.sv $(XPROP_OUT)/elab.v \
 	  $(XPROP_OUT)/icg.v $(SIM_RAMS) > $(XPROP_OUT)/build.log 2>&1 \
 	  || { head -20 $(XPROP_OUT)/build.log; echo "FAIL xprop compile"; exit 1; }
 	@vvp -n $(XPROP_OUT)/xprop.vvp > $(XPROP_OUT)/run.log 2>&1; status=$$?; \
@@ -125,19 +128,20 @@ early: place
 
 # The whole pass: the flow to GDS, every sign-off check, then the project's
 # own checks of what the command does not measure, for release 1.1 and for the
-# release 1.2 ECO on its database. The ECO is built while release 1.1 is
-# judged, and its own checks run beside its sign-off. Each part runs even
-# when an earlier one failed, and the target fails if any did.
+# ECO of the current release on its database. Release 1.1 is judged while the
+# ECO is built, and then judged beside it, with the ECO's own checks. Each part
+# runs even when an earlier one failed, and the target fails if any did.
 SIGNOFF_OUT     ?= $(BUILD)/signoff/full
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/eco
+SIGNOFF_JOBS    ?= 7
 OWN_CHECKS      := xprop xprop-test rank-latency rank-latency-test scan-check scan-check-test \
                    figures-check figures-check-test pins-check pins-check-test
 
-.PHONY: signoff-base signoff-eco eco-build eco-own
+.PHONY: signoff-base signoff-eco signoff-eco-all eco-build eco-own
 
 signoff-base:
 	@status=0; \
-	  signoff run $(DESIGN) -j 8 --record --out $(SIGNOFF_OUT) || status=1; \
+	  signoff run $(DESIGN) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT) || status=1; \
 	  $(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
 	  exit $$status
 
@@ -145,16 +149,19 @@ eco-build:
 	@$(MAKE) --no-print-directory -k -j 2 eco eco-gds eco-views eco-report
 
 signoff-eco:
-	signoff run $(ECO_DESIGN) -j 8 --record --out $(ECO_SIGNOFF_OUT)
+	signoff run $(ECO_DESIGN) -j $(SIGNOFF_JOBS) --record --out $(ECO_SIGNOFF_OUT)
 
 eco-own:
 	@$(MAKE) --no-print-directory -k $(ECO_OWN_CHECKS)
 
-signoff: gds final views
+signoff-eco-all:
 	@status=0; \
-	  $(MAKE) --no-print-directory -k -j 2 signoff-base eco-build || status=1; \
+	  $(MAKE) --no-print-directory -k eco-build || status=1; \
 	  $(MAKE) --no-print-directory -k -j 2 signoff-eco eco-own || status=1; \
 	  exit $$status
+
+signoff: gds final views
+	@$(MAKE) --no-print-directory -k -j 2 signoff-base signoff-eco-all
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -169,16 +176,16 @@ rank:
 # the build folder, which no other job may change meanwhile, so they run
 # first and alone, while the folder is small. The sign-off checks of the
 # sources (the patched copy at 8 threads, the release at 6) then run beside
-# synthesis, and the placement stages alone, at their own 8 threads. The
-# floorplan check, its three failing cases and the early sign-off read the
-# placed database side by side.
+# synthesis, and the placement stages beside the rank-latency, four-state and
+# ring checks of the patched copy. The floorplan check, its three failing
+# cases and the early sign-off read the placed database side by side.
 ECO_CI_JOBS        ?= 8
 ECO_CI_FAULTS_JOBS ?= 12
 
 ci: model cases-check rank-latency-test xprop-test
 	@$(MAKE) --no-print-directory eco-ci-faults
 	@$(MAKE) --no-print-directory -j 3 eco-ci signoff-ci synth
-	@$(MAKE) --no-print-directory place
+	@$(MAKE) --no-print-directory -j 2 place eco-src-checks
 	@$(MAKE) --no-print-directory -j 5 flow-ci early
 
 include flow/flow.mk

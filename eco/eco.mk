@@ -1,12 +1,12 @@
 # =============================================================================
-# eco.mk : release 1.2 metal-only ECO of gpm_preselector
+# eco.mk : metal-only ECO of gpm_preselector, releases 1.2 and 1.3
 # =============================================================================
 
 ECO_DIR      ?= build/eco
 ECO_SRC       = $(ECO_DIR)/src
 ECO_FLOW      = $(ECO_DIR)/flow
 ECO_VIEWS     = $(ECO_DIR)/views
-ECO_PATCH    ?= eco/release_1_2.patch
+ECO_PATCH    ?= eco/release_1_2.patch eco/release_1_3.patch
 ECO_BASE      = $(FLOW_DIR)/6_final.odb
 ECO_STAMP     = $(ECO_FLOW)/stamps
 ECO_DB        = $(ECO_FLOW)/6_final.odb
@@ -18,7 +18,7 @@ ECO_PLUSARGS ?= cases
 ECO_COPIED       = rtl tb model sim tests design.json
 ECO_COPIED_FILES = $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' -not -name '*.pyc' | LC_ALL=C sort)
 ECO_RTL          = $(shell $(PYTHON3) -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
-ECO_PLAN        ?= eco/release_1_2_spares.csv
+ECO_PLAN        ?= eco/release_1_3_spares.csv
 ECO_KEEPOUTS    ?= eco/release_1_2_keepouts.csv
 ECO_SCRIPTS      = flow/eco_edit.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_final.tcl \
                    flow/eco_def.py flow/eco_check.py
@@ -71,16 +71,19 @@ $(ECO_STAMP)/views: $(ECO_STAMP)/eco eco-inputs
 # Patched copy
 # ------------------------------------------------------------------------------
 
-# The patch must apply exactly: no fuzz and no guess at a reversed patch, so
-# that a hunk can never land on the wrong RTL line. A failed copy stays in
-# $(ECO_SRC).new with its .rej files.
+# The patches apply in order, each exactly: no fuzz and no guess at a
+# reversed patch, so that a hunk can never land on the wrong RTL line. A
+# failed copy stays in $(ECO_SRC).new with its .rej files.
 $(ECO_SRC)/design.json: $(ECO_STAMP)/src
 	@echo "eco: patched copy"
 	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new
 	@set -o pipefail; tar -c --exclude=__pycache__ --exclude='*.pyc' $(ECO_COPIED) | tar -x -C $(ECO_SRC).new
-	@patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC).new -i $(abspath $(ECO_PATCH)) \
-	  < /dev/null > $(ECO_FLOW)/logs/patch.log 2>&1 \
-	  || { cat $(ECO_FLOW)/logs/patch.log; echo "eco: $(ECO_PATCH) does not apply, see $(ECO_SRC).new"; exit 1; }
+	@rm -f $(ECO_FLOW)/logs/patch.log
+	@for file in $(abspath $(ECO_PATCH)); do \
+	  patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC).new -i $$file \
+	    < /dev/null >> $(ECO_FLOW)/logs/patch.log 2>&1 \
+	  || { cat $(ECO_FLOW)/logs/patch.log; echo "eco: $$file does not apply, see $(ECO_SRC).new"; exit 1; }; \
+	done
 	@$(PYTHON3) eco/design_paths.py $(ECO_SRC).new/design.json $(ECO_SRC) $(addprefix --plusarg ,$(ECO_PLUSARGS))
 	@rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC)
 
@@ -153,11 +156,29 @@ eco-ci: $(ECO_SRC)/design.json
 eco-ci-faults: $(ECO_SRC)/design.json
 	signoff run $(ECO_DESIGN) --only lock,faults --out $(BUILD)/signoff/eco_ci_faults -j $(ECO_CI_FAULTS_JOBS)
 
+# The rank latency, the four-state check (each with its failing cases) and
+# the ring unit testbench, on the patched copy
+ECO_SRC_CHECKS = $(MAKE) --no-print-directory BUILD=$(ECO_DIR)/checks DESIGN_JSON=$(ECO_SRC)/design.json \
+                 TB_DIR=$(ECO_SRC)/tb
+
+.PHONY: eco-src-checks eco-rank-latency-test eco-xprop-test eco-unit
+
+eco-rank-latency-test: $(ECO_SRC)/design.json
+	@$(ECO_SRC_CHECKS) rank-latency-test
+
+eco-xprop-test: $(ECO_SRC)/design.json
+	@$(ECO_SRC_CHECKS) xprop-test
+
+eco-unit: $(ECO_SRC)/design.json
+	@$(ECO_SRC_CHECKS) unit UNIT_RUNS=ring_tb:
+
+eco-src-checks: eco-rank-latency-test eco-xprop-test eco-unit
+
 # ------------------------------------------------------------------------------
 # Own checks on the ECO database
 # ------------------------------------------------------------------------------
 
-ECO_OWN_CHECKS  := eco-markers eco-stage-test eco-check-test eco-scan-check eco-scan-check-test eco-figures-check eco-figures-check-test \
+ECO_OWN_CHECKS  := eco-rank-latency-test eco-xprop-test eco-unit eco-markers eco-stage-test eco-check-test eco-scan-check eco-scan-check-test eco-figures-check eco-figures-check-test \
                    eco-pins-check eco-pins-check-test eco-frozen-test
 ECO_FIGURES      = $(ECO_DIR)/figures
 ECO_SPEF         = $(ECO_VIEWS)/gpm_preselector_tt.spef

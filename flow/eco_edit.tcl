@@ -1,5 +1,5 @@
 # =============================================================================
-# eco_edit.tcl : release 1.2 netlist change on spare cells
+# eco_edit.tcl : netlist changes of releases 1.2 and 1.3 on spares
 # =============================================================================
 
 source [file dirname [info script]]/common.tcl
@@ -164,7 +164,7 @@ foreach inst [$block getInsts] {
 # (ECO_PLAN=none) each step takes the nearest free spare of its kinds, which
 # is how the plan was made.
 set plan {}
-set plan_file [env_or ECO_PLAN eco/release_1_2_spares.csv]
+set plan_file [env_or ECO_PLAN eco/release_1_3_spares.csv]
 if {$plan_file ne "none"} {
   if {![file exists $plan_file]} {
     fail "no spare plan $plan_file"
@@ -281,7 +281,7 @@ proc place_gate {function point inputs output_name {replaced ""}} {
     }
     move_pin $iterm $net
   }
-  set out_pin [expr {$kind eq "dff" ? "QN" : "Y"}]
+  set out_pin [expr {[string match *dff $kind] ? "QN" : "Y"}]
   set out [new_net $output_name]
   [$inst findITerm $out_pin] connect $out
   $inst setDoNotTouch 1
@@ -337,11 +337,56 @@ foreach inst $runner_flops {
 }
 
 # ------------------------------------------------------------------------------
+# Age of the ring request (release 1.3)
+# ------------------------------------------------------------------------------
+
+# Two clk_ring spares delay the request by two cycles. Until then the logic
+# loads of the core-active sample see the core as active: the inverted
+# sample is ANDed with NAND(request, not aged). The scan chain keeps the
+# sample itself.
+set active_sync   [register {u_ring_node.u_active_sync.q$*}]
+set active_n_net  [[$active_sync findITerm QN] getNet]
+set request_net   [driven_net u_ring_node.hs_req INV*]
+set active_loads  {}
+foreach iterm [$active_n_net getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+    lappend active_loads $iterm
+  }
+}
+if {[llength $active_loads] == 0} {
+  fail "the core-active sample has no load"
+}
+
+set ring_point [centre $active_sync]
+proc ring_flop {point data register} {
+  set flop [take_spare ring_dff $point]
+  $flop setDoNotTouch 0
+  set clock_net [[$flop findITerm CLK] getNet]
+  if {$clock_net eq "NULL" || ![string match clk_ring* [$clock_net getName]] && [$clock_net getSigType] ne "CLOCK"} {
+    fail "spare flop [$flop getName] is not on the clk_ring tree"
+  }
+  move_pin [$flop findITerm D] $data
+  set out [new_net [string map {. _ [ _ ] ""} $register]_n]
+  [$flop findITerm QN] connect $out
+  $flop setDoNotTouch 1
+  lappend ::used [list [$flop getName] [[$flop getMaster] getName] ring_dff $register]
+  return $out
+}
+set age0_n  [ring_flop $ring_point $request_net {u_ring_node.request_age[0]}]
+set age0    [place_gate inv $ring_point [list A $age0_n] request_age0 {u_ring_node.request_age[1]}]
+set age1_n  [ring_flop $ring_point $age0 {u_ring_node.request_age[1]}]
+set young_n [place_gate nand2 $ring_point [list A $request_net B $age1_n] request_young_n u_ring_node.active]
+set active_n [place_gate and2 $ring_point [list A $active_n_net B $young_n] active_n u_ring_node.active]
+foreach iterm $active_loads {
+  move_pin $iterm $active_n
+}
+
+# ------------------------------------------------------------------------------
 # Changed nets lose their wires
 # ------------------------------------------------------------------------------
 
 set handle [open $flow_dir/6_1_changed_nets.txt w]
-puts $handle "# nets whose pins the release 1.2 change alters; all other wires are held"
+puts $handle "# nets whose pins the changes alter; all other wires are held"
 foreach name [lsort [dict keys $changed]] {
   set net [dict get $changed $name]
   set wire [$net getWire]
@@ -353,7 +398,7 @@ foreach name [lsort [dict keys $changed]] {
 close $handle
 
 set handle [open $flow_dir/6_1_used_spares.csv w]
-puts $handle "# Spares used by release 1.2, written by flow/eco_edit.tcl"
+puts $handle "# Spares used by the changes, written by flow/eco_edit.tcl"
 puts $handle "instance,cell,function,register"
 foreach row $used {
   puts $handle [join $row ,]

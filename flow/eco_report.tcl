@@ -1,5 +1,5 @@
 # =============================================================================
-# eco_report.tcl : slack at the registers of the release 1.2 change
+# eco_report.tcl : slack at the registers of the ECO changes
 # =============================================================================
 
 source [file dirname [info script]]/common.tcl
@@ -19,7 +19,7 @@ set endpoints {}
 set used [open $flow_dir/6_1_used_spares.csv r]
 foreach line [split [read $used] \n] {
   lassign [split $line ,] name cell function register
-  if {$function eq "dff"} {
+  if {[string match *dff $function]} {
     lappend endpoints [get_pins $name/D]
   }
 }

@@ -1,5 +1,5 @@
 # =============================================================================
-# gpm_preselector_eco.toml : sign-off of the release 1.2 metal-only ECO
+# gpm_preselector_eco.toml : sign-off of the metal-only ECO, release 1.3
 # =============================================================================
 
 include = "signoff/gpm_preselector.limits.toml"
@@ -140,7 +140,7 @@ from   = ["u_core_regs.hs_rdata", "u_core_regs.hs_err"]
 reason = "response held by the core from before the acknowledge rises until the next command, and taken only with the synchronised acknowledge"
 
 # -----------------------------------------------------------------------------
-# Hand-off views of release 1.2, written by make eco-views
+# Hand-off views of release 1.3, written by make eco-views
 # -----------------------------------------------------------------------------
 
 [[rebuilt]]
@@ -164,7 +164,7 @@ committed = "views/*.sdc"
 built     = "build/eco/views/*.sdc"
 
 # -----------------------------------------------------------------------------
-# Faults of the release 1.2 change
+# Faults of the changes of releases 1.2 and 1.3
 # -----------------------------------------------------------------------------
 
 # The patches edit the patched sources under build/eco/src, which the bench
@@ -179,6 +179,10 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/cases/eco_fault_reset_one.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/eco_fault_request_age.patch"
 fails = "bench"
 
 # -----------------------------------------------------------------------------
