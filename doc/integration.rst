@@ -315,7 +315,9 @@ releases. ``ID`` is the same in both, and writing bit 1 and reading it back
 tells them apart.
 
 An answer with ``err`` (bit 5 of byte 1) set means that the core was in
-reset. A clean session ends with ``MBIST_STATUS`` at ``0x0000000C`` (done,
+reset and that the frame had no effect (gpm_preselector interface
+specification, section 6.3), so the frame can be sent again once
+``RING_STATUS`` shows the core out of reset. A clean session ends with ``MBIST_STATUS`` at ``0x0000000C`` (done,
 pass) and a map of 0, and a failing one with ``0x14`` in the low byte (done,
 fail). The results hold until the next start write or core reset. A start
 written while a session is pending or running is ignored.

@@ -527,6 +527,14 @@ until the next start write or core reset, and read as 0 from that write on.
 A write to a read-only register is ignored and gets ``done`` = 1,
 ``err`` = 0. Addresses 5 to 7 and 9 to 15 get ``err`` = 1.
 
+``RING_STATUS[0]`` is the node's synchronised sample of the core's report
+(section 6.3), two to three ``clk_ring`` cycles old when a frame reads it. It
+shows a core reset from about two ``clk_ring`` cycles after the reset's first
+``clk_core`` edge until about two cycles after the core reports itself active
+again. A report shorter than one ``clk_ring`` cycle is not always shown. That
+includes a reset of one ``clk_core`` edge with the request low, which is
+reported for three ``clk_core`` cycles.
+
 ``ILLEGAL_CU`` and ``SRC_FRAME`` are set within three ``clk_core`` cycles of
 the request or source beat that raises them. ``PRED_TAG`` is set while the
 pair is loaded, before the first result beat of its CU.
@@ -541,12 +549,26 @@ error bit) and raises an acknowledge, which it keeps until the request
 falls. The node copies the response only on a rising acknowledge, then drops
 the request and waits for the acknowledge to fall before the next one.
 
+The core reports itself in reset from the first ``clk_core`` edge of a core
+reset until it has seen the request low after the release, and takes no
+request while it does. With the request low that is the third ``clk_core``
+edge after ``rst_core_n`` rises. A request that is high then keeps the report
+until the node drops it. The request synchroniser in the core is not reset,
+so that it holds the node's real level.
+
 A reset of either side must not repeat or invent a command:
 
-* After a core reset the core reports itself in reset and takes no request
-  until it has seen the request low. The request synchroniser in the core is
-  not reset, so that it holds the node's real level.
-* When the node sees the core in reset during a handshake, it drops its
-  request and answers the frame with ``err`` = 1.
+* The node reads the core's report through a two-flop synchroniser. During a
+  handshake it acts only on a sample taken one whole ``clk_ring`` cycle or
+  more after its request rose, by which time the core has seen the request.
+  This holds because a ``clk_ring`` cycle (10 ns) is longer than four
+  ``clk_core`` cycles.
+* When such a sample shows the core in reset, the node drops its request and
+  answers the frame with ``err`` = 1. The core has then either not taken the
+  command, or taken it before a reset that cleared its effect. An answer with
+  ``err`` = 1 therefore means that the command had no effect, and every
+  register is as the core reset left it.
+* A command that the core has taken is not taken again after a core reset,
+  because the core waits for the request to fall.
 * After a ring reset the node raises no request until it has seen the
   acknowledge low. The acknowledge synchroniser in the node is not reset.
