@@ -142,7 +142,7 @@ eco-gds: $(ECO_FLOW)/6_final.gds
 
 eco-views: $(ECO_VIEWS)/done
 
-# Copies the views of release 1.2 over the committed ones, after a release run.
+# Copies the views of the ECO over the committed ones, after a release run.
 eco-views-commit: $(ECO_VIEWS)/done
 	@for file in $(VIEWS_COMMITTED); do cp $(ECO_VIEWS)/$$(basename $$file) $$file; done
 

@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from eco_def import changed_nets, entries, fail, normal, read_def, routed, section  # noqa: E402
 
 
-# Router markers in the window of the change, release 1.1 against 1.2
+# Router markers in the window of the change, release 1.1 against the ECO
 def markers(path):
     found = set()
     try:

@@ -1,5 +1,5 @@
 # =============================================================================
-# eco_final.tcl : release 1.2 final database, DEF and netlist
+# eco_final.tcl : final database, DEF and netlist of the ECO
 # =============================================================================
 
 source [file dirname [info script]]/common.tcl

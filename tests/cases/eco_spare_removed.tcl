@@ -13,11 +13,12 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_db $base
 set block [ord::get_db_block]
 
-# The plan's only flop holds the stored bit, and no other step can take it.
+# The plan's one clk_core flop holds the stored bit, and no other step can
+# take it.
 set victim ""
-set handle [open [env_or ECO_PLAN eco/release_1_2_spares.csv] r]
+set handle [open [env_or ECO_PLAN eco/release_1_3_spares.csv] r]
 foreach line [split [read $handle] \n] {
-  if {[string match spare_*_dff_* $line]} {
+  if {[regexp {^spare_[0-9]+_dff_} $line]} {
     set victim [lindex [split $line ,] 0]
   }
 }
