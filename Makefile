@@ -135,7 +135,7 @@ SIGNOFF_OUT     ?= $(BUILD)/signoff/full
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/eco
 SIGNOFF_JOBS    ?= 7
 OWN_CHECKS      := xprop xprop-test rank-latency rank-latency-test scan-check scan-check-test \
-                   figures-check figures-check-test pins-check pins-check-test
+                   figures-check figures-check-test pins-check pins-check-test macro-paths-check macro-paths-test
 
 .PHONY: signoff-base signoff-eco signoff-eco-all eco-build eco-own
 
@@ -190,6 +190,16 @@ ci: model cases-check rank-latency-test xprop-test
 
 include flow/flow.mk
 include eco/eco.mk
+include scripts/macro_paths.mk
+
+# Macro path slack of release 1.1 and of the ECO, the three corners side by side
+.PHONY: macro-paths-check eco-macro-paths
+
+macro-paths-check:
+	@$(MAKE) --no-print-directory -j 3 macro-paths MACRO_THREADS=1
+
+eco-macro-paths:
+	@$(MAKE) --no-print-directory -j 3 macro-paths MACRO_THREADS=1 MACRO_FLOW_DIR=$(ECO_FLOW)
 
 # -----------------------------------------------------------------------------
 # Figures outside the sign-off
