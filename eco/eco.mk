@@ -19,7 +19,7 @@ ECO_COPIED       = rtl tb model sim tests design.json
 ECO_COPIED_FILES = $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' -not -name '*.pyc' | LC_ALL=C sort)
 ECO_RTL          = $(shell $(PYTHON3) -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
 ECO_PLAN        ?= eco/release_1_3_spares.csv
-ECO_KEEPOUTS    ?= eco/release_1_2_keepouts.csv
+ECO_KEEPOUTS    ?= eco/release_1_3_keepouts.csv
 ECO_SCRIPTS      = flow/eco_edit.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_final.tcl \
                    flow/eco_def.py flow/eco_check.py
 # The change is routed beside the sign-off of release 1.1, on 6 threads.
@@ -179,7 +179,7 @@ eco-src-checks: eco-rank-latency-test eco-xprop-test eco-unit
 # ------------------------------------------------------------------------------
 
 ECO_OWN_CHECKS  := eco-rank-latency-test eco-xprop-test eco-unit eco-markers eco-stage-test eco-check-test eco-scan-check eco-scan-check-test eco-figures-check eco-figures-check-test \
-                   eco-pins-check eco-pins-check-test eco-frozen-test
+                   eco-pins-check eco-pins-check-test eco-frozen-test eco-macro-paths
 ECO_FIGURES      = $(ECO_DIR)/figures
 ECO_SPEF         = $(ECO_VIEWS)/gpm_preselector_tt.spef
 ECO_SPARES_LEFT  = vote {and_functions 0} core_regs {core_flops 0 gates 0}
