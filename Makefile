@@ -128,16 +128,18 @@ early: place
 
 # The whole pass: the flow to GDS, every sign-off check, then the project's
 # own checks of what the command does not measure, for release 1.1 and for the
-# ECO of the current release on its database. Release 1.1 is judged while the
-# ECO is built, and then judged beside it, with the ECO's own checks. Each part
-# runs even when an earlier one failed, and the target fails if any did.
+# ECO of the current release on its database. The ECO is built while release
+# 1.1 is judged, and its own checks run beside its sign-off. The two sign-offs
+# do not run side by side: with the ECO's router check beside them the machine
+# runs out of memory. Each part runs even when an earlier one failed, and the
+# target fails if any did.
 SIGNOFF_OUT     ?= $(BUILD)/signoff/full
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/eco
 SIGNOFF_JOBS    ?= 7
 OWN_CHECKS      := xprop xprop-test rank-latency rank-latency-test scan-check scan-check-test \
                    figures-check figures-check-test pins-check pins-check-test macro-paths-check macro-paths-test
 
-.PHONY: signoff-base signoff-eco signoff-eco-all eco-build eco-own
+.PHONY: signoff-base signoff-eco eco-build eco-own
 
 signoff-base:
 	@status=0; \
@@ -154,14 +156,11 @@ signoff-eco:
 eco-own:
 	@$(MAKE) --no-print-directory -k $(ECO_OWN_CHECKS)
 
-signoff-eco-all:
+signoff: gds final views
 	@status=0; \
-	  $(MAKE) --no-print-directory -k eco-build || status=1; \
+	  $(MAKE) --no-print-directory -k -j 2 signoff-base eco-build || status=1; \
 	  $(MAKE) --no-print-directory -k -j 2 signoff-eco eco-own || status=1; \
 	  exit $$status
-
-signoff: gds final views
-	@$(MAKE) --no-print-directory -k -j 2 signoff-base signoff-eco-all
 
 # -----------------------------------------------------------------------------
 # Continuous integration

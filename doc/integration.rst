@@ -429,7 +429,8 @@ specification, sections 6.5 and 6.6). ``views/gpm_preselector_spares.csv``
 lists each spare with its cell, the lower-left corner of its placement and
 its island, and ``runs/r13_spares.png`` shows the islands. From release 1.2
 the map has two more columns. ``use`` is ``free`` or the function that the
-spare serves (``and2``, ``ao22``, ``nand2``, ``inv``, ``buf`` or ``dff``),
+spare serves (``and2``, ``ao22``, ``nand2``, ``inv``, ``buf``, ``dff`` or
+``ring_dff``),
 and ``register`` names the register that the spare gates or feeds. Every
 island holds the same mix, and the three islands by the ring node add two
 ``clk_ring`` flops.
@@ -437,31 +438,32 @@ island holds the same mix, and the three islands by the ring node add two
 Free gates have their inputs tied and their output open. The tie cells drive
 the island's tied inputs, and a free flop has D tied low and hangs on a leaf
 of its clock. The spares by kind are given in the following table, with the
-cells that release 1.2 took and those left free in its map.
+cells that releases 1.2 and 1.3 took and those left free in the map of
+release 1.3.
 
-===============================  ======  ===========  =====
-Cell (LVT)                       Placed  Release 1.2  Free
-===============================  ======  ===========  =====
-``INVx2``                        136     1            135
-``INVx4``                        136     2            134
-``BUFx2``                        68      0            68
-``BUFx4``                        68      1            67
-``NAND2x1``                      136     3            133
-``NOR2x1``                       136     0            136
-``AND2x2``                       68      10           58
-``OR2x2``                        68      0            68
-``AOI22x1``                      68      0            68
-``OAI21x1``                      68      0            68
-``XOR2x1``                       68      0            68
-``AO22x1``                       68      10           58
-``HB1xp67``                      68      0            68
-``HB2xp67``                      68      0            68
-``DFFHQNx1`` on ``clk_core``     136     1            135
-``DFFHQNx1`` on ``clk_ring``     6       0            6
-``TIELOx1``                      136     \-           136
-``TIEHIx1``                      68      \-           68
-All                              1,570   28           1,542
-===============================  ======  ===========  =====
+===============================  ======  ===========  ===========  =====
+Cell (LVT)                       Placed  Release 1.2  Release 1.3  Free
+===============================  ======  ===========  ===========  =====
+``INVx2``                        136     1            1            134
+``INVx4``                        136     2            0            134
+``BUFx2``                        68      0            0            68
+``BUFx4``                        68      1            0            67
+``NAND2x1``                      136     3            1            132
+``NOR2x1``                       136     0            0            136
+``AND2x2``                       68      10           1            57
+``OR2x2``                        68      0            0            68
+``AOI22x1``                      68      0            0            68
+``OAI21x1``                      68      0            0            68
+``XOR2x1``                       68      0            0            68
+``AO22x1``                       68      10           0            58
+``HB1xp67``                      68      0            0            68
+``HB2xp67``                      68      0            0            68
+``DFFHQNx1`` on ``clk_core``     136     1            0            135
+``DFFHQNx1`` on ``clk_ring``     6       0            2            4
+``TIELOx1``                      136     \-           \-           136
+``TIEHIx1``                      68      \-           \-           68
+All                              1,570   28           5            1,537
+===============================  ======  ===========  ===========  =====
 
 Each island is counted with the unit that owns most of the cells within
 10 um of it, as the following table gives.
@@ -493,9 +495,9 @@ masks from V5 upwards to release 1.1.
 ----------------
 
 Release 1.2 adds the stored bit ``credit_off`` (gpm_preselector interface
-specification, section 6.2) on 28 spares, and no cell is added or moved.
-It is the released block from run r16 (gpm_preselector releases, section
-3), and the top level integrates its views under ``views/``.
+specification, section 6.2) on 28 spares, and no cell is added or moved
+(run r16, gpm_preselector releases, section 3). Release 1.3 keeps these
+spares in the same functions.
 The bit, its decode, its load and hold logic and its read-back into bit 1 of
 the register response take 11 cells of islands 42 and 48, beside
 ``u_core_regs``. The flop is ``spare_42_dff_1`` on ``clk_core``. The
@@ -514,3 +516,26 @@ pin order of release 1.2 equal those of release 1.1. Its hand-off
 constraints give ``clk_ring`` a maximum latency of 73.5 ps against 73.4 ps,
 since a rerouted net couples to the ring clock, and its timing models
 differ from those of release 1.1 by at most 0.46 ps (run r16).
+
+10.2 Release 1.3
+----------------
+
+Release 1.3 ages the ring request on five more spares (gpm_preselector
+interface specification, section 6.3), and no cell is added or moved. It is
+the released block from run r17 (gpm_preselector releases, section 4), and
+the top level integrates its views under ``views/``. ``spare_54_ring_dff_1``
+takes ``u_ring_node.hs_req`` and ``spare_54_ring_dff_0`` its output through
+``spare_54_inv_1``, both on ``clk_ring``. ``spare_54_nand2_0`` combines the
+request with the inverted second stage, and ``spare_62_and2_0`` ANDs that
+with the inverted core-active sample before its five logic loads; the scan
+chain keeps the sample itself. The two flops keep 16.4 ps and 61.3 ps of
+hold at FF, and their D inputs more than 9 ns of setup at SS (flow
+extraction of run r17).
+
+The changes of releases 1.2 and 1.3 reroute 90 nets on M2 to M4 from
+release 1.1, among them the four with release 1.1 wires on M5, so the
+masks that change are M1 to M5 and V1 to V4, and every mask from V5
+upwards is that of release 1.1. The
+abstract, the pin order and the hand-off constraints of release 1.3 equal
+those of release 1.2, and its timing models differ from those of release
+1.2 by at most 2.24 ps (run r17).

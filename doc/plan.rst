@@ -444,7 +444,7 @@ window of the change, with every net regular wiring again, and fails on any
 marker that release 1.1 does not have there. The router's last pass can
 leave a few such places after a report of 0 markers (run r15). ``make
 eco-keepouts`` writes each of them, 10 nm wider on every side, to the
-committed keep-out list ``eco/release_1_2_keepouts.csv``, and the next
+committed keep-out list (``eco/release_1_3_keepouts.csv``), and the next
 route starts with an obstruction on its layer there. Like the spare plan,
 the list is written once and committed, so that every rebuild routes the
 same way.
@@ -459,11 +459,16 @@ judges. Keep-outs on M2 at those markers touched the VIA12 at
 the pin and left the router at two spacing markers after 17 passes (run
 r15), so the third keep-out closes the M3 track of the VIA23 instead, and
 the route takes the pin from the other side (run r16: no new marker).
+The list of release 1.3, whose route carries both changes, adds two marker
+boxes of the same kind of pattern: a 39 nm M3 stub between a VIA23 and a
+VIA34 of one tie net, and end-of-line markers of one net on M4 (run r17:
+no new marker).
 
 The change keeps at least 6 ps of hold at SS and FF in every mode, which
 covers what flat timing at the top level costs (section 4.2). A
 threshold-voltage swap would change the base layers, so an endpoint that
 the reroute took below 6 ps could be mended only with the spare delay cells
 (``HB1xp67``, ``HB2xp67``) of a nearby island. The stage has no such step,
-since the rewired registers keep at least 69.8 ps at FF (run r14). Setup
+since the rewired registers keep at least 69.8 ps at FF (run r14), and the
+two flops of release 1.3 at least 16.4 ps (run r17). Setup
 must stay at or above 0 ps at SS in every mode.

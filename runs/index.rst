@@ -38,6 +38,7 @@ r13  06:39  Release       +22.8     0         +12.1   0         0    13,162     
 r14  14:55  ECO           +22.8     0         +12.1   0         11   13,162      r14_eco
 r15  23:20  ECO           +22.8     0         +12.1   0         0    13,162      r15_eco
 r16  07:07  Release, ECO  +22.8     0         +12.1   0         0    13,162      r16_release
+r17  18:39  Release, ECO  +22.8     0         +12.1   0         0    13,162      r17_release
 ===  =====  ============  ========  ========  ======  ========  ===  ==========  ===========================
 
 Runs r01 to r11 are of 21 December 2026, and r12 to r15 of 22 December, all
@@ -53,4 +54,9 @@ held nets as obstructions; its timing and DRC are sign-off's. Run r16, of 23
 December, is the release run of release 1.2 on commit 89a3e08: one
 uninterrupted ``make signoff`` of both configurations, with the route of
 the change round three keep-outs; its figures are those of the release 1.2
-configuration.
+configuration. Run r17, of the same day, is the release build of release 1.3: the
+flow, the ECO and ``make signoff`` run on one clone at commits 8452c37,
+78b927f and f182bf0, with the route of both changes round five keep-outs
+and the router-marker check run again alone after it was killed for
+memory; its figures are those of the ECO configuration. The development
+routes of its keep-outs are described in its record and have no row.

@@ -29,6 +29,6 @@ gpm_preselector-eco,max_delays_ns,0.943
 gpm_preselector-eco,period_ns,0.943
 gpm_preselector-eco,power_mw,148.646
 gpm_preselector-eco,setup_slack_ns,0.022752
-gpm_preselector-eco,synth_cells,88223
-gpm_preselector-eco,timed_endpoints,74638
-gpm_preselector-eco,wire_length_um,500375
+gpm_preselector-eco,synth_cells,88316
+gpm_preselector-eco,timed_endpoints,74644
+gpm_preselector-eco,wire_length_um,500467
