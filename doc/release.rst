@@ -6,9 +6,10 @@
 gpm_preselector releases
 =====================================
 
-The current release is release 1.2 (section 3), a metal-only change of the
-masks of release 1.1 (section 1), which is a respin of the base layers of
-release 1.0 (section 2). Each stays buildable from its commit.
+The current release is release 1.3 (section 4). It and release 1.2
+(section 3) are metal-only changes of the masks of release 1.1 (section 1),
+which is a respin of the base layers of release 1.0 (section 2). Each stays
+buildable from its commit.
 
 1 Release 1.1
 =============
@@ -499,3 +500,187 @@ the following are added.
 * The continuous integration passed in 31 minutes on a copy of commit
   3234b39 beside the release run, against the specification's aim of 20
   minutes.
+
+4 Release 1.3
+=============
+
+Release 1.3 of ``gpm_preselector`` mends the register handshake after a
+core reset. A core register command answered with ``err`` = 1 now has had
+no effect (gpm_preselector interface specification, section 6.3). The node reads a sample of the core's report
+in a handshake only if it was taken a whole ``clk_ring`` cycle or more after
+its request rose; release 1.2 read samples older than the request, answered
+``err`` and let the core execute the command after a short core reset. The
+rank-latency assertion of ``rank.sv`` no longer counts a rank start that a
+core reset abandoned. Every result is that of release 1.2.
+
+Like release 1.2, release 1.3 is built as an ECO on the rebuilt release 1.1
+database, carrying both changes: ``eco/release_1_2.patch`` and then
+``eco/release_1_3.patch`` are applied to a copy of the sources, and the ECO
+stage connects the 28 spares of release 1.2 and five more. Its sign-off
+configuration (``signoff/gpm_preselector_eco.toml``) gave SIGNOFF PASS with
+31 checks passed in the release build of run r17, and every own check
+passed beside its failing case (run record r17). ``signoff run
+signoff/gpm_preselector_eco.toml --release`` on the same build gave SIGNOFF
+PASS with 32 checks passed (section 4.2).
+
+Release 1.2 stays buildable from commit 89a3e08 (section 3), which holds
+its spare plan ``eco/release_1_2_spares.csv`` and keep-out list
+``eco/release_1_2_keepouts.csv``. Both stay in the tree, and the build of
+release 1.3 reads neither.
+
+4.1 The change
+--------------
+
+The five spares are two ``DFFHQNx1`` on ``clk_ring`` and an ``INVx2`` and a
+``NAND2x1`` of island 54, and an ``AND2x2`` of island 62. The flops delay
+the ring request by two cycles, and the gates hold the node's copy of the
+core's report at active until the delayed request is high (gpm_preselector
+integration, section 10.2). ``eco/release_1_3_spares.csv`` lists the 33
+spares in the order that the ECO stage takes them. The route starts from
+five keep-outs (``eco/release_1_3_keepouts.csv``): the three of release
+1.2 and two boxes where development routes left markers of the router's
+own check (run record r17).
+
+The figures of the frozen check against release 1.1 are: cells_added 0,
+cells_moved 0, cells_resized 0, cells_removed 0, nets_rerouted 90. Every
+mask from V5 upwards and the base layers are those of release 1.1. Since
+both changes are routed again from release 1.1, the wires of the 81 nets of
+release 1.2 can differ from those of release 1.2: against release 1.2, the
+masks that change are M1 to M5 and V1 to V4 in the window of the two
+changes.
+
+4.2 Verdicts
+------------
+
+Run r17 built release 1.3 on one clone, with an empty build folder and an
+empty HOME, in three ``make`` commands as the commits landed: ``make gds
+final views`` at commit 8452c37 (72 minutes), ``make eco-build`` at 78b927f
+(18 minutes), and, after the views were committed, ``make signoff`` at
+f182bf0 (47 minutes), in which the content stamps found no stage's inputs
+changed. In that command the release 1.1 configuration gave SIGNOFF PASS
+with 29 checks passed and the figures of run r13, and its own checks
+passed. The ECO configuration gave:
+
+::
+
+  PASS  lock, rebuilt (9 of 9), size, structure, design, bench, crossings
+  PASS  equiv, coverage, grid, frozen (14 of 14), lvs, placement, macros
+  PASS  parasitics, electrical, power, slack (60 of 60), corners, gatesim
+  PASS  rtl, ir, exceptions, constrained, clocks, sdc, drc, routing
+  PASS  mutants, goals (16 of 16), faults (4 of 4)
+  N/A   antenna      the kit has no antenna rules
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS gpm_preselector-eco: 31 passed; not applicable: antenna, levels, record
+
+  PASS rank_latency 11 cycles on the patched copy, and its two failing cases rejected
+  PASS xprop on the patched copy, 0 unknown outputs, and its failing case rejected
+  PASS ring_tb on the patched copy: reset sweep 2,298 trials, 0 failed
+  PASS eco_markers: 0 new router markers (run again alone, see below)
+  PASS eco-stage-test, eco-check-test, eco-frozen-test (each rejects its case)
+  PASS scan_check on the chains of release 1.1, and a broken chain 3 rejected
+  PASS slvt_share 14.99%, utilization 58.05%, ir_mbist 0.62% and 0.76%,
+       spare_count (21 AND functions, 24 flops and 195 gates left), each
+       beside its failing case
+  PASS pins: 488 pins agree, and a turned port rejected
+  PASS macro_paths at SS, TT and FF in func, shift and mbist
+
+The router-marker check of the ECO (``eco-markers``) was killed by the
+kernel for memory in that command, which ran the two sign-offs side by
+side, so ``make signoff`` ended with status 2 on it alone. Run again alone
+on the same database, it passed with 0 new markers (361 in the window, as
+on release 1.1). The committed ``make signoff`` runs the two sign-offs one
+after the other, as in run r16.
+
+``signoff run signoff/gpm_preselector_eco.toml --release`` on the same
+build gave the verdict below. Its record check compared the run's figures
+with ``runs/signoff.csv`` of the release build.
+
+::
+
+  PASS  record       19 of 19 items passed
+  PASS  frozen       14 of 14 items passed
+  PASS  goals        16 of 16 items passed
+  PASS  faults       4 of 4 items passed
+  SIGNOFF PASS gpm_preselector-eco: 32 passed; not applicable: antenna, levels
+
+4.3 Targets before and after
+----------------------------
+
+Each target of release 1.2 (run r16) and release 1.3 (run r17) is given in
+the following table. Sign-off figures are those of
+``signoff/gpm_preselector_eco.toml`` in each release run. Setup at SS and
+hold at FF on the paths into and out of the macros rest on the typical
+SRAM view with the project's 10% derate, so the macro-path rows are
+estimates.
+
+=====================================  ============================  ============================
+Target                                 Release 1.2 (r16)             Release 1.3 (r17)
+=====================================  ============================  ============================
+Three CU depths of a CTU, <= 8,192     7,680 cycles                  7,680 cycles
+One 64x64 CU, <= 2,560                 2,560 cycles                  2,560 cycles
+MBIST session, <= 8,000                2,789 cycles                  2,789 cycles
+Rank latency, <= 12                    not run on the patched copy   11 cycles, patched copy
+CUs ranked apart by ``credit_off``     11 CUs of the credit run      11 CUs of the credit run
+Err answers with an effect (sweep)     429 of 2,298 trials           0 of 2,298 trials
+Setup SS, TT, FF, >= 0                 +22.8, +151.2, +214.3 ps      +22.8, +152.8, +213.1 ps
+Hold SS, TT, FF, every mode            +24.9, +17.0, +12.1 ps        +24.9, +17.0, +12.1 ps
+Macro paths, setup SS, hold FF         not reported                  +361.5 ps, +19.3 ps (estimate)
+Block's hold goal at SS and FF         6 ps                          6 ps
+Port registers, <= 30 ps               24.2 ps SS, 20.3 ps FF        24.2 ps SS, 20.3 ps FF
+Clock slew, <= 60 ps                   43 ps                         43 ps
+Drop func, <= 3% (block 1.5%)          0.85% VDD, 0.94% VSS          0.85% VDD, 0.94% VSS
+Drop mbist, <= 3% (block 1.5%)         0.62% VDD, 0.76% VSS          0.62% VDD, 0.76% VSS
+Func power (sign-off)                  148.6 mW                      148.6 mW
+DRC beyond stock rules                 0 in 99 of 494 windows        0 in 99 of 494 windows
+LVS, routing                           clean                         clean
+SLVT share, <= 32%                     15.0%                         15.0%
+Scan, 16 chains of <= 800              14 of 785, 772, 67            14 of 785, 772, 67
+Unknown control outputs after reset    not run on the patched copy   0, patched copy
+Utilization routed                     58.1%                         58.1%
+Cells, <= 100,000                      93,689                        93,689
+Spare cells used, free                 28, 1,542                     33, 1,537
+Cells added, moved, resized, removed   0, 0, 0, 0                    0, 0, 0, 0
+Nets rerouted from release 1.1         81                            90
+Wire length, vias                      500,375 um, 942,971           500,467 um, 943,019
+Coverage lines, branches               99.2%, 99.0%                  99.6%, 99.2%
+Mutants caught                         29 of 30, 18 of 20            29 of 30, 18 of 20
+Faults of the changes caught           3 of 3                        4 of 4
+Views equal to the rebuilt ones        9 of 9                        9 of 9
+Pin order against the port table       488 pins agree                488 pins agree
+Router markers new in the change       0                             0
+=====================================  ============================  ============================
+
+4.4 Contents
+------------
+
+The files of release 1.2 (section 3.4) are delivered again, written by run
+r17 from the ECO database. The committed views under ``views/`` are those
+of release 1.3. Against release 1.2 its timing models differ by up to
+2.24 ps, and the spare map marks the five new spares; the abstract, the pin
+order and the hand-off constraints are equal. The excerpts of the release
+run are ``runs/r17_timing.txt``, ``runs/r17_ir.txt``,
+``runs/r17_mbist.txt`` and ``runs/r17_macro_paths.txt``, and the run record
+is ``runs/r17_release.rst``.
+
+4.5 Open items
+--------------
+
+The open items of release 1.1 (section 1.5) stand for release 1.3, and
+the following are added.
+
+* The ``make signoff`` of run r17 ended with status 2, because the
+  router-marker check was killed for memory; it passed when run again
+  alone. The committed order of ``make signoff``, with the sign-offs one
+  after the other, has not been run whole for release 1.3, and no single
+  uninterrupted ``make signoff`` of the release commit was run.
+* The route of the change needs five keep-outs, at patterns of one net that
+  the router's own check marks and sign-off's drc passes (run records r16
+  and r17).
+* The macro-path figures rest on the typical SRAM view with the project's
+  10% derate; the kit has no SS or FF view of fakeram7.
+* The handshake relies on a ``clk_ring`` cycle longer than four
+  ``clk_core`` cycles; the benches run it at 10 ns (10.031 ns in the unit
+  sweep) and 943 ps only.
+* Rank latency and the four-state check of release 1.1 stay those of its
+  own sources.

@@ -7,29 +7,38 @@ pair of inter candidates in both orders. It is one flat ASAP7 block at
 1.06 GHz (943 ps) with 24 SRAM macros, memory BIST and 16 scan chains, on an
 L-shaped outline whose northeast corner belongs to motion compensation.
 
-Release 1.2 is signed off. It is a metal-only change of the release 1.1
-masks that stores bit 1 of `CONTROL` as `credit_off`, which turns the
-runner-up credit of the vote off and reads back, built as an ECO on the
-rebuilt release 1.1 database: 28 spares, no cell added or moved, 81 nets
-rerouted on M2 to M4, and every mask from V5 upwards and the base layers
-held (gpm_preselector releases, under `doc/`, section 3). One
-uninterrupted `make signoff` on a clean checkout of commit 89a3e08 with an
-empty build folder and an empty HOME (run r16, 260 minutes on 15 cores)
-rebuilt release 1.1 and the ECO and gave SIGNOFF PASS in both sign-off
-configurations, release 1.1 with 29 checks passed and release 1.2 with
-31, its frozen check holding ports, pins, pin order, outline, base layers
-and clock tree; every own check passed beside its failing case, and
-`signoff run signoff/gpm_preselector_eco.toml --release` on the same build
-gave SIGNOFF PASS with 32 checks passed (record 19 of 19).
+Release 1.3 is signed off. It is a metal-only change of the release 1.1
+masks, built as an ECO on the rebuilt release 1.1 database as release 1.2
+is, and carries both changes. Release 1.2 stores bit 1 of `CONTROL` as
+`credit_off`, which turns the runner-up credit of the vote off and reads
+back. Release 1.3 mends the register handshake after a core reset: the ring
+node reads the core's report in a handshake only from one whole `clk_ring`
+cycle after its request rose, so that a command answered with `err` = 1 has
+had no effect. The ECO takes 33 spares, adds or moves no cell, reroutes 90
+nets on M2 to M4 and holds every mask from V5 upwards and the base layers
+(gpm_preselector releases, under `doc/`, section 4). Run r17 built it on
+one clone with an empty HOME and an empty build folder, in three `make`
+commands as the commits landed: the flow of release 1.1 at commit 8452c37,
+the ECO at 78b927f, and `make signoff` at f182bf0, whose content stamps
+found no stage's inputs changed. That `make signoff` gave SIGNOFF PASS in
+both sign-off configurations, release 1.1 with 29 checks passed and release
+1.3 with 31, its frozen check holding ports, pins, pin order, outline, base
+layers and clock tree. Every own check passed beside its failing case; the
+router-marker check of the ECO was killed for memory inside that command
+and passed when run again alone on the same database. `signoff run
+signoff/gpm_preselector_eco.toml --release` on the same build then gave
+SIGNOFF PASS with 32 checks passed (record 19 of 19).
 
-Release 1.1 (run r13, commit 5a65192) and release 1.0 (run r11, commit
-8bc07f3) stay buildable from their commits. The commits after 89a3e08 change
-the order of the CI steps, the documents and the run records only.
+Release 1.2 (run r16, commit 89a3e08), release 1.1 (run r13, commit
+5a65192) and release 1.0 (run r11, commit 8bc07f3) stay buildable from
+their commits. The spare plan and keep-out list of release 1.2
+(`eco/release_1_2_spares.csv`, `eco/release_1_2_keepouts.csv`) stay in the
+tree for commit 89a3e08; the build of release 1.3 reads neither.
 
-![Routed block of release 1.2, run r16](runs/r16_final.png)
+![Routed block of release 1.3, run r17](runs/r17_final.png)
 
-The RTL of release 1.1 and the outline are frozen; release 1.2 changes
-the RTL only through the patch in `eco/`. The outline is W = 255.744 um by
+The RTL of release 1.1 and the outline are frozen; releases 1.2 and 1.3
+change the RTL only through the patches in `eco/`. The outline is W = 255.744 um by
 H = 181.98 um (bounding box 46,540 um2), with the northeast notch of
 102.276 um by 81.54 um taken out, so that the L-shaped die covers
 38,201 um2 and its core 37,260 um2. The floorplan script holds it, and the
@@ -37,47 +46,59 @@ floorplan check fails on any other.
 
 ## Targets and results
 
-Each figure in the following table is from run r16, the release run of
-release 1.2, on commit 89a3e08. Sign-off figures come from `signoff run
+Each figure in the following table is from run r17, the release build of
+release 1.3. Sign-off figures come from `signoff run
 signoff/gpm_preselector_eco.toml --record` within `make signoff`, the
-others from the project's own checks on the ECO database of the same run.
-The release 1.1 configuration of the same run gave the figures of run r13
-again. The release document gives the figures of release 1.1 beside them.
+others from the project's own checks on the ECO database or on the patched
+copy of the sources in the same command. The release 1.1 configuration of
+the same command gave the figures of run r13 again. The release document
+gives the figures of release 1.2 beside them.
 
 | Target | Specified | Measured | Check |
 |---|---|---|---|
 | Three CU depths of a CTU | at most 8,192 cycles | 7,680 | bench `workload` |
 | One 64x64 CU with its pair load | at most 2,560 cycles | 2,560 | bench `cu64` |
 | MBIST session, start to done | at most 8,000 cycles | 2,789 | bench `bist_pass` |
-| Rank latency after the last vote | at most 12 cycles | 11 | `make rank-latency` |
-| Setup at 943 ps, func and mbist | slack at least 0 at SS, TT, FF | +22.8 ps at SS, +151.3 ps TT, +213.1 ps FF (shift +546.3 ps at SS) | sign-off slack |
-| Hold, every mode | at least 0; the block keeps +6 ps at SS and FF after the ECO (+10 ps in release 1.1) | +24.9 ps SS, +17.0 ps TT, +12.1 ps FF, the same in func, shift and mbist | sign-off slack, goals |
+| Rank latency after the last vote | at most 12 cycles | 11, on the patched copy | `make eco-rank-latency-test` |
+| Setup at 943 ps, func and mbist | slack at least 0 at SS, TT, FF | +22.8 ps at SS, +152.8 ps TT, +213.1 ps FF (shift +459.8 ps at SS), on register paths | sign-off slack |
+| Setup into and out of the macros, SS | as above | +361.5 ps into, +606.4 ps out (estimate: typical SRAM view, 10% derate) | `make eco-macro-paths` |
+| Hold, every mode | at least 0; the block keeps +6 ps at SS and FF after the ECO (+10 ps in release 1.1) | +24.9 ps SS, +17.0 ps TT, +12.1 ps FF, the same in func, shift and mbist, on register paths | sign-off slack, goals |
+| Hold into and out of the macros, FF | as above | +19.3 ps into, +144.6 ps out (estimate: typical SRAM view, 10% derate) | `make eco-macro-paths` |
 | Port registers near the clock mean | within 30 ps | 24.2 ps at SS, 20.3 ps at FF | sign-off clocks, goals |
 | Clock slew at the registers | at most 60 ps | 43 ps | sign-off clocks |
 | Static IR drop, func | at most 3% per rail; the block keeps 1.5% | 0.85% VDD, 0.94% VSS (6.6 mV) at 148.6 mW, see below | sign-off ir, goals |
-| Static IR drop, mbist | at most 3% per rail; the block keeps 1.5% | 0.62% VDD, 0.76% VSS at 81.4 mW (estimate) | `make figures-check` |
+| Static IR drop, mbist | at most 3% per rail; the block keeps 1.5% | 0.62% VDD, 0.76% VSS at 81.4 mW (estimate) | `make eco-figures-check` |
 | DRC, beyond a stock block's rules | none | 0 in 99 of 494 windows (38,983 markers of 16 stock rules not judged) | sign-off drc |
 | LVS, routing | clean | clean, no router marker | sign-off lvs and routing |
 | Outline | 46,539 to 46,541 um2 bounding box | 46,540.3 um2 | sign-off goals |
-| SLVT share of cells | at most 32% | 15.0% (15.3% without the spares) | `make figures-check` |
-| Scan chains | 16 of at most 800 flops | 16, longest 785, all shift | `make scan-check` |
-| Control outputs after reset | never unknown | 0 unknown | `make xprop` |
-| Starting utilization of the L core | 54% | 53.9% at sizing, 58.1% routed (57.6% without the spares) | `make figures-check` |
-| Cells | about 50,000, at most 100,000 | 93,689 routed, 1,570 of them spares (87,367 synthesised) | sign-off size, flow |
-| Spare cells | about 1.5% in islands of about 24 on a 20 um pitch | 1,570 (1.7%) in 68 islands of 23, every row within 15 um | `make flow-check`, `make figures-check` |
-| Bench coverage | 90% lines and branches | 99.2% lines, 99.0% branches | sign-off coverage |
+| SLVT share of cells | at most 32% | 15.0% | `make eco-figures-check` |
+| Scan chains | 16 of at most 800 flops | 16, longest 785, all shift | `make eco-scan-check` |
+| Control outputs after reset | never unknown | 0 unknown, on the patched copy | `make eco-xprop-test` |
+| Starting utilization of the L core | 54% | 53.9% at sizing, 58.1% routed (57.6% without the spares) | `make figures-check`, `make eco-figures-check` |
+| Cells | about 50,000, at most 100,000 | 93,689 routed, 1,570 of them spares (88,316 synthesised from the patched copy) | sign-off size, flow |
+| Spare cells | about 1.5% in islands of about 24 on a 20 um pitch | 1,570 (1.7%) in 68 islands of 23; 33 used | `make flow-check`, `make eco-figures-check` |
+| Bench coverage | 90% lines and branches | 99.6% lines, 99.2% branches | sign-off coverage |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, 18 of 20 | sign-off mutants |
 | Hand-off views equal the rebuilt ones | equal, Liberty within 1% | 9 of 9 equal, in both configurations | sign-off rebuilt |
-| Metal-only change | no cell added or moved; base layers, pins, pin order, ports, outline, clock tree and V5 to M9 held | 0 cells added, moved, resized or removed; 81 nets rerouted; 14 of 14 held | sign-off frozen |
+| Metal-only change | no cell added or moved; base layers, pins, pin order, ports, outline, clock tree and V5 to M9 held | 0 cells added, moved, resized or removed; 90 nets rerouted; 14 of 14 held | sign-off frozen |
 | `credit_off` (`CONTROL[1]`) | ranks match the model with the bit set and differ from those with it clear; read-back after writes, BIST starts and resets | 12 bench runs pass; 11 CUs ranked apart with the bit set | sign-off bench |
-| Faults of the change caught | gate removed, wrong address, reset value turned | 3 of 3 | sign-off faults |
+| Command answered with `err` | no effect: every register as the core reset left it, no BIST session | 0 of 2,298 swept trials fail (429 on release 1.2); 18 bench trials pass | `make eco-unit`, bench `reset_core` |
+| Assertions under a core reset | none fires | 51 resets after a rank start pass (40 fire on release 1.2) | `make eco-rank-latency-test` |
+| Faults of the changes caught | gate removed, wrong address, reset value turned, request age removed | 4 of 4 | sign-off faults |
 | Router markers new in the window of the change | none | 0 (361 in the window, as on release 1.1) | `make eco-markers` |
-| Pin order against the port table | agrees | 488 pins agree | `make pins-check` |
+| Pin order against the port table | agrees | 488 pins agree | `make eco-pins-check` |
+
+The setup and hold figures of the block are those of register paths. The
+paths into and out of the 24 macros are timed from the kit's only view of
+fakeram7, which is typical (0.7 V, 25 C), with the project's own 10% each
+way at every corner; the kit has no SS or FF view of the macros, so their
+rows are estimates, and `make eco-macro-paths` reports them alone at each
+corner and mode.
 
 The hold, drop and port-skew margins are goals of the two sign-off
 configurations. Release 1.1 keeps 10 ps of hold, for the reroute of a
 metal-only change and the 4 to 6 ps that flat timing at the top costs
-(gpm_preselector specification, section 4.2); release 1.2, whose reroute is
+(gpm_preselector specification, section 4.2); the ECO, whose reroute is
 done, keeps the 6 ps. The 1.5% of drop leave the top level the other half
 of the limit for its grid (section 6.3).
 
@@ -87,7 +108,7 @@ of the limit for its grid (section 6.3).
 OpenROAD session for each corner, into `build/views`. The views that the
 top level reads are committed under `views/`, and sign-off's rebuilt check
 holds them equal to the ones that the release run built. They are the
-views of the release 1.2 ECO database of run r16; the Liberty models, the
+views of the release 1.3 ECO database of run r17; the Liberty models, the
 hand-off constraints and the spare map of release 1.1, which the ECO
 changes, stay under `views/release_1_1/`, where the release 1.1
 configuration compares them.
@@ -104,7 +125,7 @@ configuration compares them.
 
 The integration notes (gpm_preselector integration) and the release
 document are under `doc/`, and the timing, IR and MBIST excerpts of the
-release run in `runs/r16_timing.txt`, `runs/r16_ir.txt` and `runs/r16_mbist.txt` (release 1.1: `runs/r13_*`).
+release run in `runs/r17_timing.txt`, `runs/r17_ir.txt`, `runs/r17_mbist.txt` and `runs/r17_macro_paths.txt` (release 1.2: `runs/r16_*`, release 1.1: `runs/r13_*`).
 
 ## Layout of the repository
 
@@ -116,7 +137,7 @@ release run in `runs/r16_timing.txt`, `runs/r16_ir.txt` and `runs/r16_mbist.txt`
 | `model/` | Reference model of the arithmetic and the cycle budget |
 | `tb/` | Top-level testbench and unit testbenches |
 | `tests/` | Vector sets written by `tests/gen_cases.py`, and failing inputs of the project's own checks |
-| `eco/` | Release 1.2: the RTL, model and testbench patch, the spare plan and the make rules of the ECO |
+| `eco/` | Releases 1.2 and 1.3: the RTL, model and testbench patches, the spare plan, the keep-outs and the make rules of the ECO |
 | `constraints/` | SDC by mode: `func.sdc`, `shift.sdc`, `mbist.sdc` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, the hand-off views, and `flow.mk` |
 | `scripts/` | The project's own checks (floorplan and spares, scan shift, SLVT share, utilization, IR drop in mbist, spare count, rank latency, pin order), the spare map picture and the report excerpts |
@@ -140,38 +161,40 @@ make ci
 
 It runs the reference model's self-test, checks that the vector sets equal
 their generator's output, and runs the rank testbench and the rank-latency
-and four-state checks with their failing cases. It then applies the release
-1.2 patch to a copy of the sources and plants the three faults of its
-configuration (`signoff run signoff/gpm_preselector_eco.toml --only
-lock,faults`), first and alone, since the faults are planted in a copy of
-the build folder. Next it runs `signoff run
+and four-state checks with their failing cases. It then applies the patches
+of releases 1.2 and 1.3 to a copy of the sources and plants the four faults
+of the ECO configuration (`signoff run signoff/gpm_preselector_eco.toml
+--only lock,faults`), first and alone, since the faults are planted in a
+copy of the build folder. Next it runs `signoff run
 signoff/gpm_preselector_eco.toml --only lock,design,bench,coverage,mutants`
 on the patched copy and `signoff run signoff/gpm_preselector.toml --only
 lock,design,bench,coverage,mutants` beside synthesis, builds the flow
-through legal placement, and runs the floorplan check and its three failing
-cases beside `signoff run --early` on the placed database. On a copy of
-commit 3234b39 with an empty build folder and an empty HOME, `.ci/run`
-passed in 1,844 s (31 minutes) at the lowest priority beside a release run,
-against 2,833 s for the serial order of commit 4f788b6; the aim of the
-specification is 20 minutes.
+through legal placement beside the rank-latency, four-state and ring unit
+checks of the patched copy (`make eco-src-checks`), and runs the floorplan
+check and its three failing cases beside `signoff run --early` on the
+placed database. On a clone of commit 78b927f with an empty build folder and
+an empty HOME, `.ci/run` passed in 932 s (16 minutes) at nice 15, beside the
+ECO build and views of run r17; the aim of the specification is 20 minutes.
 
 `make signoff` rebuilds the flow from a clean checkout to GDS (`make gds
 final views`), runs every sign-off check of release 1.1 with `--record`,
 and then the project's own checks, each beside its failing case:
 `scan-check`, `figures-check` (SLVT share, utilization, IR drop in mbist,
-spares near the release 1.2 change), `xprop`, `rank-latency` and
-`pins-check`. Beside that sign-off it builds the release 1.2 ECO on the
-final database (`make eco eco-gds eco-views eco-report`), and then runs
-`signoff run signoff/gpm_preselector_eco.toml --record` beside the own
-checks of the ECO database (`eco-markers`, `eco-stage-test`,
-`eco-check-test`, `eco-scan-check`, `eco-figures-check`, `eco-pins-check`,
-`eco-frozen-test`). In run r16 it took 260 minutes on 15 cores as one
-uninterrupted command: the flow of release 1.1 123 minutes to the final
-database (detailed routing 59 minutes and 32.8 GB) and its views 25, the
-release 1.1 sign-off and own checks beside the ECO build 63, and the
-release 1.2 sign-off beside its own checks 49. Run r13 took 101 minutes
-for the release 1.1 part with the same scripts; the cause of the slower
-stages in r16 was not looked into. `make unit` runs every unit testbench.
+spares near the release 1.2 change), `xprop`, `rank-latency`, `pins-check`
+and `macro-paths-check` with `macro-paths-test`. Beside that sign-off it
+builds the ECO on the final database (`make eco eco-gds eco-views
+eco-report`), and then runs `signoff run signoff/gpm_preselector_eco.toml
+--record` beside the own checks of the ECO: on the patched copy
+`eco-rank-latency-test`, `eco-xprop-test` and `eco-unit` (the ring unit
+testbench with its reset sweep), and on the ECO database `eco-markers`,
+`eco-stage-test`, `eco-check-test`, `eco-scan-check`,
+`eco-figures-check`, `eco-pins-check`, `eco-frozen-test` and
+`eco-macro-paths`. In run r17 the flow of release 1.1 took 72 minutes to
+its views (detailed routing 29 minutes and 31.9 GB, alone), and the ECO
+build 18 minutes. Its `make signoff` took 47 minutes with the two sign-offs side by side and
+ended with status 2 on the router-marker check alone, which the kernel
+killed for memory; run again alone it passed. The committed `make signoff`
+runs the sign-offs one after the other, as run r16 did in 112 minutes. `make unit` runs every unit testbench.
 
 ## Checks that do not apply
 
@@ -181,9 +204,9 @@ the command's own reason:
 | Check | Reason given by the command |
 |---|---|
 | antenna | the kit has no antenna rules |
-| frozen | the configuration freezes nothing (the release 1.2 configuration, `signoff/gpm_preselector_eco.toml`, holds its own `[frozen]` table against release 1.1) |
+| frozen | the configuration freezes nothing (the ECO configuration, `signoff/gpm_preselector_eco.toml`, holds its own `[frozen]` table against release 1.1) |
 | levels | no macro is a hardened block with a gds and no netlist (the block is flat) |
-| faults | no `[[fault]]` is listed for this run (the release 1.2 configuration plants three faults of its change) |
+| faults | no `[[fault]]` is listed for this run (the ECO configuration plants four faults of the changes) |
 | record | with `--record`, the run writes its figures to `runs/signoff.csv` instead of comparing them |
 
 The rebuilt check, N/A before the hand-off views existed, now compares them.
@@ -232,11 +255,18 @@ simulation; the mbist mode of the timing checks closes it at full
 `clk_core`. The spare count gives the free cells within 30 um of the
 registers that the release 1.2 change touches.
 
-Release 1.2 closes with no open sign-off check. Its ECO route starts from
-three committed keep-outs: two where the router's own check marked corner
-spacing on M3 in run r15, and one that moves a via off a pattern that the
-same check marks 254 times on release 1.1 and that sign-off's DRC passes
-(run records r15 and r16). The rank-latency and four-state own checks run
-on release 1.1 only, not on the patched copy. CI (`make ci`) took 31
-minutes beside a release run, over the 20 minutes that the specification
-aims at.
+Release 1.3 closes with no open sign-off check. Its ECO route starts from
+five committed keep-outs, where the router's own check marked patterns of
+one net (two via enclosures on a short wire read as facing line ends) that
+the same check marks 254 times on release 1.1 and that sign-off's DRC
+passes (run records r16 and r17). The ECO's router-marker check was killed
+for memory inside the `make signoff` of run r17, where the two sign-offs ran
+side by side, and passed when run again alone on the same database; the
+committed `make signoff` runs them one after the other, as in run r16, and
+has not been run whole in that order for release 1.3. Rank latency, the
+four-state check and the ring sweep run on the patched copy; the rank
+latency of release 1.1 stays that of its own sources. The macro-path
+figures rest on the typical SRAM view. The timing of the handshake relies on
+a `clk_ring` cycle of more than four `clk_core` cycles (gpm_preselector
+interface specification, section 6.3), which holds at 10 ns and 943 ps and
+which the bench checks only at those periods.
