@@ -590,7 +590,9 @@ kernel for memory in that command, which ran the two sign-offs side by
 side, so ``make signoff`` ended with status 2 on it alone. Run again alone
 on the same database, it passed with 0 new markers (361 in the window, as
 on release 1.1). The committed ``make signoff`` runs the two sign-offs one
-after the other, as in run r16.
+after the other, as in run r16; at commit e3b5946 on the same build it
+passed whole in 67 minutes (RC 0, both configurations SIGNOFF PASS, every
+own check passing, ``eco-markers`` with 0 new markers).
 
 ``signoff run signoff/gpm_preselector_eco.toml --release`` on the same
 build gave the verdict below. Its record check compared the run's figures
@@ -669,11 +671,10 @@ is ``runs/r17_release.rst``.
 The open items of release 1.1 (section 1.5) stand for release 1.3, and
 the following are added.
 
-* The ``make signoff`` of run r17 ended with status 2, because the
-  router-marker check was killed for memory; it passed when run again
-  alone. The committed order of ``make signoff``, with the sign-offs one
-  after the other, has not been run whole for release 1.3, and no single
-  uninterrupted ``make signoff`` of the release commit was run.
+* The first ``make signoff`` of run r17 ended with status 2, because the
+  router-marker check was killed for memory; the committed order then
+  passed whole on the same build. No single ``make signoff`` of one commit
+  from an empty build folder was run for release 1.3.
 * The route of the change needs five keep-outs, at patterns of one net that
   the router's own check marks and sign-off's drc passes (run records r16
   and r17).
@@ -684,3 +685,6 @@ the following are added.
   sweep) and 943 ps only.
 * Rank latency and the four-state check of release 1.1 stay those of its
   own sources.
+* One CI attempt on commit e3b5946 stopped on sign-off's mutants check,
+  which could not start a bench run ("Text file busy"); the next attempt
+  passed (run record r17).

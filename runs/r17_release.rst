@@ -151,8 +151,11 @@ eco-markers`` alone on the same database then gave:
   PASS eco_markers: no router marker in the window of the change beyond those of release 1.1
 
 The commit after the run returns ``make signoff`` to the order of run r16,
-with the ECO configuration judged after release 1.1; that order has not
-been run whole for release 1.3.
+with the ECO configuration judged after release 1.1. That ``make signoff``,
+at commit e3b5946 on the same build (19:12 to 20:19), gave RC 0 in 4,016 s:
+no stage rebuilt, SIGNOFF PASS in both configurations (29 and 31 passed),
+``runs/signoff.csv`` unchanged, and every own check passing beside its
+failing case, ``eco-markers`` with 0 new markers.
 
 The frozen check gave cells_added 0, cells_removed 0, cells_resized 0,
 cells_moved 0 and nets_rerouted 90. The four planted faults failed the
@@ -188,6 +191,19 @@ on the same build (18:42 to 19:05, 1,342 s):
 
 A clone of commit 78b927f ran ``.ci/run`` with an empty build folder and
 HOME at nice 15, beside the ECO build and views of this run: RC 0 in 932 s.
+A clone of commit e3b5946 ran it twice in the same way, beside the second
+``make signoff`` above. The first attempt stopped after 365 s, because
+sign-off's mutants check could not start one bench run of the patched copy:
+
+::
+
+  ERROR mutants      0 of 1 items passed, 75 s
+          error run: the bench did not start: prlimit: failed to execute
+          .../signoff/eco_ci/mutants/bench0/test=src_resync,cases=cases.sh: Text file busy
+
+The second gave RC 0 in 1,034 s. The error is a race inside the command
+between writing a run's script and starting it, and it was not met in the
+other two CI runs of this release.
 
 5 Figures
 =========
@@ -201,9 +217,8 @@ database.
 6 Not checked
 =============
 
-* No single uninterrupted ``make signoff`` of one commit was run; the three
-  commands above built the release, and the committed order of
-  ``make signoff`` was not run whole.
+* No single ``make signoff`` of one commit from an empty build folder was
+  run; the flow and the ECO were built by the earlier commands above.
 * The bench runs the handshake at a ``clk_ring`` period of 10 ns (the unit
   sweep at 10.031 ns) and a ``clk_core`` period of 943 ps only.
 * The vote and MBIST assertions were probed under reset in scratch copies

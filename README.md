@@ -27,7 +27,10 @@ layers and clock tree. Every own check passed beside its failing case; the
 router-marker check of the ECO was killed for memory inside that command
 and passed when run again alone on the same database. `signoff run
 signoff/gpm_preselector_eco.toml --release` on the same build then gave
-SIGNOFF PASS with 32 checks passed (record 19 of 19).
+SIGNOFF PASS with 32 checks passed (record 19 of 19), and the committed
+`make signoff` of commit e3b5946 on the same build, with the sign-offs one
+after the other, passed whole (RC 0, both configurations SIGNOFF PASS,
+every own check passing, the router-marker check included).
 
 Release 1.2 (run r16, commit 89a3e08), release 1.1 (run r13, commit
 5a65192) and release 1.0 (run r11, commit 8bc07f3) stay buildable from
@@ -174,7 +177,11 @@ checks of the patched copy (`make eco-src-checks`), and runs the floorplan
 check and its three failing cases beside `signoff run --early` on the
 placed database. On a clone of commit 78b927f with an empty build folder and
 an empty HOME, `.ci/run` passed in 932 s (16 minutes) at nice 15, beside the
-ECO build and views of run r17; the aim of the specification is 20 minutes.
+ECO build and views of run r17, and on a clone of commit e3b5946 in 1,034 s
+beside a `make signoff`; the aim of the specification is 20 minutes. The
+first attempt on e3b5946 stopped after 365 s: sign-off's mutants check
+could not start one bench run ("prlimit: failed to execute ...: Text file
+busy"), a race inside the command that the next attempt did not meet.
 
 `make signoff` rebuilds the flow from a clean checkout to GDS (`make gds
 final views`), runs every sign-off check of release 1.1 with `--record`,
@@ -191,10 +198,11 @@ testbench with its reset sweep), and on the ECO database `eco-markers`,
 `eco-figures-check`, `eco-pins-check`, `eco-frozen-test` and
 `eco-macro-paths`. In run r17 the flow of release 1.1 took 72 minutes to
 its views (detailed routing 29 minutes and 31.9 GB, alone), and the ECO
-build 18 minutes. Its `make signoff` took 47 minutes with the two sign-offs side by side and
-ended with status 2 on the router-marker check alone, which the kernel
-killed for memory; run again alone it passed. The committed `make signoff`
-runs the sign-offs one after the other, as run r16 did in 112 minutes. `make unit` runs every unit testbench.
+build 18 minutes. Its first `make signoff` took 47 minutes with the two sign-offs side by
+side and ended with status 2 on the router-marker check alone, which the
+kernel killed for memory; run again alone it passed. The committed `make
+signoff` runs the sign-offs one after the other and took 67 minutes on the
+same build (commit e3b5946, RC 0). `make unit` runs every unit testbench.
 
 ## Checks that do not apply
 
@@ -262,8 +270,10 @@ the same check marks 254 times on release 1.1 and that sign-off's DRC
 passes (run records r16 and r17). The ECO's router-marker check was killed
 for memory inside the `make signoff` of run r17, where the two sign-offs ran
 side by side, and passed when run again alone on the same database; the
-committed `make signoff` runs them one after the other, as in run r16, and
-has not been run whole in that order for release 1.3. Rank latency, the
+committed `make signoff`, which runs them one after the other, then passed
+whole on the same build. No single `make signoff` of one commit from an
+empty build folder was run for release 1.3: the flow and the ECO were built
+by earlier commands of the same run. Rank latency, the
 four-state check and the ring sweep run on the patched copy; the rank
 latency of release 1.1 stays that of its own sources. The macro-path
 figures rest on the typical SRAM view. The timing of the handshake relies on
