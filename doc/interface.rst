@@ -271,8 +271,10 @@ the block finishes the accepted work:
   CTU is let in, ``src_ready`` may be high in single cycles.
 * CU requests are accepted while they belong to a CTU that has begun to
   arrive. Requests for the CTU that accepted requests wait for can also be
-  accepted before it begins, in the single cycles in which the source is let
-  in for it. ``cu_ready`` is low for any later CTU.
+  accepted before it begins, in single cycles while the source is let in for
+  it. Such a cycle is the one after a cycle in which ``src_ready`` is high,
+  and comes only once the CTU before has been received. ``cu_ready`` is low
+  for any later CTU.
 * Once every accepted CU has sent its results and both slots are free, BIST
   runs.
 
