@@ -522,8 +522,9 @@ differ from those of release 1.1 by at most 0.46 ps (run r16).
 
 Release 1.3 ages the ring request on five more spares (gpm_preselector
 interface specification, section 6.3), and no cell is added or moved. It is
-the released block from run r17 (gpm_preselector releases, section 4), and
-the top level integrates its views under ``views/``. ``spare_54_ring_dff_1``
+the block of run r17, which the release run r18 rebuilt equal
+(gpm_preselector releases, section 4), and the top level integrates its
+views under ``views/``. ``spare_54_ring_dff_1``
 takes ``u_ring_node.hs_req`` and ``spare_54_ring_dff_0`` its output through
 ``spare_54_inv_1``, both on ``clk_ring``. ``spare_54_nand2_0`` combines the
 request with the inverted second stage, and ``spare_62_and2_0`` ANDs that

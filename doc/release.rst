@@ -518,10 +518,11 @@ database, carrying both changes: ``eco/release_1_2.patch`` and then
 ``eco/release_1_3.patch`` are applied to a copy of the sources, and the ECO
 stage connects the 28 spares of release 1.2 and five more. Its sign-off
 configuration (``signoff/gpm_preselector_eco.toml``) gave SIGNOFF PASS with
-31 checks passed in the release build of run r17, and every own check
-passed beside its failing case (run record r17). ``signoff run
-signoff/gpm_preselector_eco.toml --release`` on the same build gave SIGNOFF
-PASS with 32 checks passed (section 4.2).
+31 checks passed in one uninterrupted ``make signoff`` of commit ab17386
+from an empty build folder (run r18), and every own check passed beside its
+failing case. ``signoff run signoff/gpm_preselector_eco.toml --release`` on
+the same build gave SIGNOFF PASS with 32 checks passed (section 4.2). The
+block is signed off.
 
 Release 1.2 stays buildable from commit 89a3e08 (section 3), which holds
 its spare plan ``eco/release_1_2_spares.csv`` and keep-out list
@@ -606,6 +607,15 @@ with ``runs/signoff.csv`` of the release build.
   PASS  faults       4 of 4 items passed
   SIGNOFF PASS gpm_preselector-eco: 32 passed; not applicable: antenna, levels
 
+Run r18 is the release run of release 1.3: one uninterrupted ``make
+signoff`` of commit ab17386, with an empty build folder and an empty
+``HOME``, which passed whole in 139 minutes (RC 0). Both configurations
+gave SIGNOFF PASS with the checks and figures above, every own check
+passed beside its failing case, the views equal the committed ones byte for
+byte, and ``runs/signoff.csv`` stayed unchanged. ``signoff run
+signoff/gpm_preselector_eco.toml --release`` on that build gave SIGNOFF PASS
+again (run record r18).
+
 4.3 Targets before and after
 ----------------------------
 
@@ -671,10 +681,6 @@ is ``runs/r17_release.rst``.
 The open items of release 1.1 (section 1.5) stand for release 1.3, and
 the following are added.
 
-* The first ``make signoff`` of run r17 ended with status 2, because the
-  router-marker check was killed for memory; the committed order then
-  passed whole on the same build. No single ``make signoff`` of one commit
-  from an empty build folder was run for release 1.3.
 * The route of the change needs five keep-outs, at patterns of one net that
   the router's own check marks and sign-off's drc passes (run records r16
   and r17).

@@ -39,6 +39,7 @@ r14  14:55  ECO           +22.8     0         +12.1   0         11   13,162     
 r15  23:20  ECO           +22.8     0         +12.1   0         0    13,162      r15_eco
 r16  07:07  Release, ECO  +22.8     0         +12.1   0         0    13,162      r16_release
 r17  18:39  Release, ECO  +22.8     0         +12.1   0         0    13,162      r17_release
+r18  00:04  Release, ECO  +22.8     0         +12.1   0         0    13,162      r18_release
 ===  =====  ============  ========  ========  ======  ========  ===  ==========  ===========================
 
 Runs r01 to r11 are of 21 December 2026, and r12 to r15 of 22 December, all
@@ -59,4 +60,7 @@ flow, the ECO and ``make signoff`` run on one clone at commits 8452c37,
 78b927f and f182bf0, with the route of both changes round five keep-outs
 and the router-marker check run again alone after it was killed for
 memory; its figures are those of the ECO configuration. The development
-routes of its keep-outs are described in its record and have no row.
+routes of its keep-outs are described in its record and have no row. Run
+r18, which ended on 24 December, is the release run of release 1.3: one
+uninterrupted ``make signoff`` of commit ab17386 from an empty build
+folder, whose figures and views equal those of run r17.

@@ -16,21 +16,17 @@ node reads the core's report in a handshake only from one whole `clk_ring`
 cycle after its request rose, so that a command answered with `err` = 1 has
 had no effect. The ECO takes 33 spares, adds or moves no cell, reroutes 90
 nets on M2 to M4 and holds every mask from V5 upwards and the base layers
-(gpm_preselector releases, under `doc/`, section 4). Run r17 built it on
-one clone with an empty HOME and an empty build folder, in three `make`
-commands as the commits landed: the flow of release 1.1 at commit 8452c37,
-the ECO at 78b927f, and `make signoff` at f182bf0, whose content stamps
-found no stage's inputs changed. That `make signoff` gave SIGNOFF PASS in
-both sign-off configurations, release 1.1 with 29 checks passed and release
-1.3 with 31, its frozen check holding ports, pins, pin order, outline, base
-layers and clock tree. Every own check passed beside its failing case; the
-router-marker check of the ECO was killed for memory inside that command
-and passed when run again alone on the same database. `signoff run
-signoff/gpm_preselector_eco.toml --release` on the same build then gave
-SIGNOFF PASS with 32 checks passed (record 19 of 19), and the committed
-`make signoff` of commit e3b5946 on the same build, with the sign-offs one
-after the other, passed whole (RC 0, both configurations SIGNOFF PASS,
-every own check passing, the router-marker check included).
+(gpm_preselector releases, under `doc/`, section 4). Run r18 built and
+judged it in one `make signoff` of commit ab17386, from an empty build
+folder with an empty HOME (RC 0 in 139 minutes). Both sign-off
+configurations gave SIGNOFF PASS, release 1.1 with 29 checks passed and
+release 1.3 with 31, its frozen check holding ports, pins, pin order,
+outline, base layers and clock tree, and every own check passed beside its
+failing case. `signoff run signoff/gpm_preselector_eco.toml --release` on
+the same build then gave SIGNOFF PASS with 32 checks passed (record 19 of
+19). The build equals run r17, which first built the release in three
+`make` commands as its commits landed: the views and the sign-off figures
+are the same byte for byte.
 
 Release 1.2 (run r16, commit 89a3e08), release 1.1 (run r13, commit
 5a65192) and release 1.0 (run r11, commit 8bc07f3) stay buildable from
@@ -49,8 +45,8 @@ floorplan check fails on any other.
 
 ## Targets and results
 
-Each figure in the following table is from run r17, the release build of
-release 1.3. Sign-off figures come from `signoff run
+Each figure in the following table is from run r17, the first build of
+release 1.3, and run r18 gave each again. Sign-off figures come from `signoff run
 signoff/gpm_preselector_eco.toml --record` within `make signoff`, the
 others from the project's own checks on the ECO database or on the patched
 copy of the sources in the same command. The release 1.1 configuration of
@@ -128,7 +124,7 @@ configuration compares them.
 
 The integration notes (gpm_preselector integration) and the release
 document are under `doc/`, and the timing, IR and MBIST excerpts of the
-release run in `runs/r17_timing.txt`, `runs/r17_ir.txt`, `runs/r17_mbist.txt` and `runs/r17_macro_paths.txt` (release 1.2: `runs/r16_*`, release 1.1: `runs/r13_*`).
+build of run r17, which run r18 gave again, in `runs/r17_timing.txt`, `runs/r17_ir.txt`, `runs/r17_mbist.txt` and `runs/r17_macro_paths.txt` (release 1.2: `runs/r16_*`, release 1.1: `runs/r13_*`).
 
 ## Layout of the repository
 
@@ -177,8 +173,9 @@ checks of the patched copy (`make eco-src-checks`), and runs the floorplan
 check and its three failing cases beside `signoff run --early` on the
 placed database. On a clone of commit 78b927f with an empty build folder and
 an empty HOME, `.ci/run` passed in 932 s (16 minutes) at nice 15, beside the
-ECO build and views of run r17, and on a clone of commit e3b5946 in 1,034 s
-beside a `make signoff`; the aim of the specification is 20 minutes. The
+ECO build and views of run r17, on a clone of commit e3b5946 in 1,034 s
+beside a `make signoff`, and on a clone of commit ab17386 in 951 s beside
+the flow of run r18; the aim of the specification is 20 minutes. The
 first attempt on e3b5946 stopped after 365 s: sign-off's mutants check
 could not start one bench run ("prlimit: failed to execute ...: Text file
 busy"), a race inside the command that the next attempt did not meet.
@@ -196,13 +193,12 @@ eco-report`), and then runs `signoff run signoff/gpm_preselector_eco.toml
 testbench with its reset sweep), and on the ECO database `eco-markers`,
 `eco-stage-test`, `eco-check-test`, `eco-scan-check`,
 `eco-figures-check`, `eco-pins-check`, `eco-frozen-test` and
-`eco-macro-paths`. In run r17 the flow of release 1.1 took 72 minutes to
-its views (detailed routing 29 minutes and 31.9 GB, alone), and the ECO
-build 18 minutes. Its first `make signoff` took 47 minutes with the two sign-offs side by
-side and ended with status 2 on the router-marker check alone, which the
-kernel killed for memory; run again alone it passed. The committed `make
-signoff` runs the sign-offs one after the other and took 67 minutes on the
-same build (commit e3b5946, RC 0). `make unit` runs every unit testbench.
+`eco-macro-paths`. The two sign-offs do not run side by side, because the
+router-marker check beside them ran out of memory in run r17. From an empty
+build folder the command took 139 minutes in run r18: the flow of release
+1.1 to its views 75 minutes (detailed routing 29 minutes and 32.3 GB),
+the release 1.1 sign-off beside the ECO build 64 minutes, and the ECO
+sign-off 40 minutes. `make unit` runs every unit testbench.
 
 ## Checks that do not apply
 
@@ -267,13 +263,7 @@ Release 1.3 closes with no open sign-off check. Its ECO route starts from
 five committed keep-outs, where the router's own check marked patterns of
 one net (two via enclosures on a short wire read as facing line ends) that
 the same check marks 254 times on release 1.1 and that sign-off's DRC
-passes (run records r16 and r17). The ECO's router-marker check was killed
-for memory inside the `make signoff` of run r17, where the two sign-offs ran
-side by side, and passed when run again alone on the same database; the
-committed `make signoff`, which runs them one after the other, then passed
-whole on the same build. No single `make signoff` of one commit from an
-empty build folder was run for release 1.3: the flow and the ECO were built
-by earlier commands of the same run. Rank latency, the
+passes (run records r16 and r17). Rank latency, the
 four-state check and the ring sweep run on the patched copy; the rank
 latency of release 1.1 stays that of its own sources. The macro-path
 figures rest on the typical SRAM view. The timing of the handshake relies on
